@@ -21,18 +21,41 @@ module ere_bank_lane (
   localparam logic [1:0] SEL_WRITE = 2'd2;
   localparam logic [31:0] QUIET_NAN = 32'h7FC00000;
 
-  // Shift a 27-bit field (24 bits, guard, round, sticky) right, folding every
-  // bit that reaches or passes bit 0 into the sticky bit. The sticky bit comes
-  // from a mask on the unshifted field, so it does not wait for the shifter.
+  // Right shift into the 27-bit field, sticky from a mask beside the shifter
   function automatic logic [26:0] align(input logic [26:0] field, input logic [7:0] amount);
-    logic [26:0] shifted;
+    logic [25:0] shifted;
     logic sticky;
-    shifted = field >> amount[4:0];
+    shifted = field[26:1] >> amount[4:0];
     sticky = 1'b0;
     for (int i = 0; i < 27; i++) begin
       sticky = sticky | (field[i] & (5'(i) <= amount[4:0]));
     end
-    return (amount[7:5] != 3'd0) ? {26'd0, |field} : {shifted[26:1], sticky};
+    return (amount[7:5] != 3'd0) ? {26'd0, |field} : {shifted, sticky};
+  endfunction
+
+  // Kogge-Stone adder for every add in the lane. We write the carry tree out
+  // because the default ABC script maps plain operators to ripple chains here.
+  // Narrow operands are zero-extended, and the carry out of a w-bit add lands
+  // in bit w of the result.
+  function automatic logic [32:0] add(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] generate_next;
+    logic [31:0] propagate_next;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = distance; i < 32; i++) begin
+        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return {generate_bits[31], (a ^ b) ^ {generate_bits[30:0], carry_in}};
   endfunction
 
   function automatic logic [4:0] leading_zeros(input logic [27:0] value);
@@ -94,22 +117,22 @@ module ere_bank_lane (
 
   // A1: order by magnitude
   logic [8:0]  sum_minus_grad;
-  logic [8:0]  grad_minus_sum;
+  logic [7:0]  grad_minus_sum;
   logic        exponents_equal;
   logic        sum_larger;
 
-  assign sum_minus_grad = {1'b0, sum_exponent} - {1'b0, grad_exponent};
-  assign grad_minus_sum = {1'b0, grad_exponent} - {1'b0, sum_exponent};
+  assign sum_minus_grad = 9'(add({24'd0, sum_exponent}, {24'd0, ~grad_exponent}, 1'b1));
+  assign grad_minus_sum = 8'(add({24'd0, grad_exponent}, {24'd0, ~sum_exponent}, 1'b1));
   assign exponents_equal = (sum_exponent == grad_exponent);
-  assign sum_larger = exponents_equal ? (sum_mantissa >= {grad_mantissa, 16'd0}) : !sum_minus_grad[8];
+  assign sum_larger = exponents_equal ? (sum_mantissa[23:16] >= grad_mantissa) : sum_minus_grad[8];
 
   // A1: align both ways, then pick. Each shifter takes the raw difference in
-  // its own direction, which keeps the swap mux off the shift path.
+  // its own direction, so the swap mux stays off the shift path.
   logic [26:0] grad_aligned;
   logic [26:0] sum_aligned;
 
   assign grad_aligned = align({grad_mantissa, 19'd0}, sum_minus_grad[7:0]);
-  assign sum_aligned = align({sum_mantissa, 3'd0}, grad_minus_sum[7:0]);
+  assign sum_aligned = align({sum_mantissa, 3'd0}, grad_minus_sum);
 
   // A1: special operands
   logic sum_nan;
@@ -150,11 +173,12 @@ module ere_bank_lane (
     end
   end
 
-  // A2: magnitude add. The larger operand comes first, so a difference is
-  // never negative.
+  // A2: magnitude add, larger operand first
+  logic [27:0] addend;
   logic [27:0] magnitude;
 
-  assign magnitude = a1_subtract ? ({1'b0, a1_large_mantissa, 3'd0} - {1'b0, a1_small_field}) : ({1'b0, a1_large_mantissa, 3'd0} + {1'b0, a1_small_field});
+  assign addend = {1'b0, a1_small_field} ^ {28{a1_subtract}};
+  assign magnitude = 28'(add({5'd0, a1_large_mantissa, 3'd0}, {4'd0, addend}, a1_subtract));
 
   // A2 registers
   logic [27:0] a2_magnitude;
@@ -179,34 +203,61 @@ module ere_bank_lane (
     end
   end
 
-  // A3: normalize so the leading one sits at bit 27
-  logic [27:0] normalized;
-  logic [23:0] mantissa;
+  // A3: rounding path. Rounding is only needed when the leading one is at
+  // bit 27, 26 or 25, so we round from three fixed alignments and run the full
+  // normalizing shift beside it.
+  logic        rounding;
+  logic [22:0] near_fraction;
   logic        round_bit;
   logic        sticky_bit;
   logic        round_up;
-  logic [24:0] rounded;
+  logic        round_carry;
+  logic [22:0] fraction_incremented;
+  logic [22:0] rounded_fraction;
 
-  assign normalized = a2_magnitude << a2_shift;
-  assign mantissa = normalized[27:4];
-  assign round_bit = normalized[3];
-  assign sticky_bit = (normalized[2:0] != 3'd0);
-  assign round_up = round_bit && (sticky_bit || mantissa[0]);
-  assign rounded = {1'b0, mantissa} + {24'd0, round_up};
+  assign rounding = (a2_magnitude[27:25] != 3'd0);
 
-  // A3: exponent. Both candidates are formed from the shift count alone, and
-  // the rounding carry only picks one.
+  always_comb begin
+    if (a2_magnitude[27]) begin
+      near_fraction = a2_magnitude[26:4];
+      round_bit = a2_magnitude[3];
+      sticky_bit = (a2_magnitude[2:0] != 3'd0);
+    end else if (a2_magnitude[26]) begin
+      near_fraction = a2_magnitude[25:3];
+      round_bit = a2_magnitude[2];
+      sticky_bit = (a2_magnitude[1:0] != 2'd0);
+    end else begin
+      near_fraction = a2_magnitude[24:2];
+      round_bit = a2_magnitude[1];
+      sticky_bit = a2_magnitude[0];
+    end
+  end
+
+  assign round_up = rounding && round_bit && (sticky_bit || near_fraction[0]);
+  assign round_carry = round_up && (near_fraction == 23'h7FFFFF);
+  assign fraction_incremented = 23'(add({9'd0, near_fraction}, 32'd0, 1'b1));
+  assign rounded_fraction = round_up ? fraction_incremented : near_fraction;
+
+  // A3: exact path. A leading one at bit 24 or below means the operands were
+  // at most one binade apart, so every bit of the difference fits.
+  logic [22:0] exact_fraction;
+  logic [22:0] fraction;
+
+  assign exact_fraction = 23'((a2_magnitude << a2_shift) >> 4);
+  assign fraction = rounding ? rounded_fraction : exact_fraction;
+
+  // A3: exponent
   logic signed [9:0] exponent_normalized;
-  logic signed [9:0] exponent_carried;
-  logic signed [9:0] exponent_final;
+  logic [7:0]        exponent_carried;
+  logic [7:0]        exponent_field;
   logic              tiny;
   logic              overflow;
 
   assign exponent_normalized = 10'sd1 + signed'({2'd0, a2_exponent}) - signed'({5'd0, a2_shift});
-  assign exponent_carried = exponent_normalized + 10'sd1;
-  assign exponent_final = rounded[24] ? exponent_carried : exponent_normalized;
+  assign exponent_carried = exponent_normalized[7:0] + 8'd1;
+  assign exponent_field = round_carry ? exponent_carried : exponent_normalized[7:0];
   assign tiny = (exponent_normalized <= 10'sd0);
-  assign overflow = (exponent_final >= 10'sd255);
+  assign overflow = (exponent_normalized >= 10'sd255) || (round_carry && (exponent_normalized == 10'sd254));
 
   // A3: result
   logic [31:0] result;
@@ -223,7 +274,7 @@ module ere_bank_lane (
     end else if (overflow) begin
       result = {a2_sign, 8'hFF, 23'd0};
     end else begin
-      result = {a2_sign, exponent_final[7:0], rounded[22:0]};
+      result = {a2_sign, exponent_field, fraction};
     end
   end
 
