@@ -1,0 +1,58 @@
+# Bank partition ere_bank: implementation
+include = "signoff/ere_bank.limits.toml"
+design = "designs/ere_bank.json"
+
+[files]
+synth = "build/ere_bank/results/asap7/ere_bank/base/1_2_yosys.v"
+odb = "build/ere_bank/results/asap7/ere_bank/base/6_final.odb"
+gds = "build/ere_bank/results/asap7/ere_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ere_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ere_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+# Port budgets from the top's spine: the top takes 800 ps to bring a signal
+# from its register to a bank pin, and 900 ps from a bank pin to its register
+[[timing.port]]
+name = ["upd0_*", "upd1_*", "upd_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["evt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["rst_n", "ctl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.9]
+
+# Scan shift: every port at the tester's budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the four chains and the clock gates' test enables are added after synthesis; the RTL ties scan_out low"
