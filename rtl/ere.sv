@@ -7,7 +7,7 @@
 module ere
   import ere_pkg::*;
 #(
-  parameter int BANKS = 8,
+  parameter int BANKS = 6,
   parameter int EGRESS_CREDITS = 16
 ) (
   input  logic                      core_clk,

@@ -92,14 +92,14 @@ module ere_bank
   logic                   i_sweep;
   logic                   i_read;
   logic [BUCKET_BITS-1:0] i_bucket;
-  logic [2:0]             i_index;
+  logic [FIFO_INDEX_BITS-1:0] i_index;
   logic [1:0]             i_forward;
 
   logic                   r_update;
   logic                   r_sweep;
   logic                   r_read;
   logic [BUCKET_BITS-1:0] r_bucket;
-  logic [2:0]             r_index;
+  logic [FIFO_INDEX_BITS-1:0] r_index;
   logic [1:0]             r_forward;
 
   logic                   c_update;
@@ -147,7 +147,7 @@ module ere_bank
 
   // Input FIFO
   logic                   head_valid;
-  logic [2:0]             head_index;
+  logic [FIFO_INDEX_BITS-1:0] head_index;
   logic [BUCKET_BITS-1:0] head_bucket;
   logic                   issue_update;
   logic [KEY_BITS-1:0]    fifo_key;

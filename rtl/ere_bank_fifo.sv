@@ -25,38 +25,53 @@ module ere_bank_fifo
   input  logic                   rewind,
 
   // Head for issue
-  output logic                   head_valid,
-  output logic [2:0]             head_index,
-  output logic [BUCKET_BITS-1:0] head_bucket,
+  output logic                       head_valid,
+  output logic [FIFO_INDEX_BITS-1:0] head_index,
+  output logic [BUCKET_BITS-1:0]     head_bucket,
 
   // Entry read by index, for stages R and C
-  input  logic [2:0]             read_index,
-  output logic [KEY_BITS-1:0]    read_key,
-  output logic [GRAD_BITS-1:0]   read_grad,
+  input  logic [FIFO_INDEX_BITS-1:0] read_index,
+  output logic [KEY_BITS-1:0]        read_key,
+  output logic [GRAD_BITS-1:0]       read_grad,
 
   output logic                   empty
 );
+
+  localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1);
 
   logic [KEY_BITS-1:0]    entry_key    [FIFO_DEPTH];
   logic [BUCKET_BITS-1:0] entry_bucket [FIFO_DEPTH];
   logic [GRAD_BITS-1:0]   entry_grad   [FIFO_DEPTH];
 
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [3:0] free_pointer;
+  // Indices wrap at FIFO_DEPTH, which need not be a power of two
+  function automatic logic [FIFO_INDEX_BITS-1:0] advance(input logic [FIFO_INDEX_BITS-1:0] index,
+                                                       input logic [1:0] step);
+    logic [FIFO_INDEX_BITS:0] sum;
+    sum = {1'b0, index} + (FIFO_INDEX_BITS + 1)'(step);
+    if (sum >= (FIFO_INDEX_BITS + 1)'(FIFO_DEPTH)) begin
+      sum = sum - (FIFO_INDEX_BITS + 1)'(FIFO_DEPTH);
+    end
+    return sum[FIFO_INDEX_BITS-1:0];
+  endfunction
+
+  logic [FIFO_INDEX_BITS-1:0] write_pointer;
+  logic [FIFO_INDEX_BITS-1:0] read_pointer;
+  logic [FIFO_INDEX_BITS-1:0] free_pointer;
+  logic [COUNT_BITS-1:0]      used;
+  logic [COUNT_BITS-1:0]      waiting;
 
   // Write order: the older update of the cycle goes to the write pointer
-  logic       both;
-  logic       swap;
-  logic [2:0] first_slot;
-  logic [2:0] second_slot;
-  logic [3:0] written;
+  logic                       both;
+  logic                       swap;
+  logic [FIFO_INDEX_BITS-1:0] first_slot;
+  logic [FIFO_INDEX_BITS-1:0] second_slot;
+  logic [1:0]                 written;
 
   assign both = upd0_valid & upd1_valid;
   assign swap = both ? upd1_first : upd1_valid;
-  assign first_slot = write_pointer[2:0];
-  assign second_slot = write_pointer[2:0] + 3'd1;
-  assign written = {3'd0, upd0_valid} + {3'd0, upd1_valid};
+  assign first_slot = write_pointer;
+  assign second_slot = advance(write_pointer, 2'd1);
+  assign written = {1'b0, upd0_valid} + {1'b0, upd1_valid};
 
   // Entries
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : gen_entry
@@ -64,8 +79,8 @@ module ere_bank_fifo
     logic second_here;
     logic take_stream1;
 
-    assign first_here = (upd0_valid | upd1_valid) & (first_slot == 3'(e));
-    assign second_here = both & (second_slot == 3'(e));
+    assign first_here = (upd0_valid | upd1_valid) & (first_slot == FIFO_INDEX_BITS'(e));
+    assign second_here = both & (second_slot == FIFO_INDEX_BITS'(e));
     assign take_stream1 = first_here ? swap : !swap;
 
     always_ff @(posedge clk) begin
@@ -77,42 +92,46 @@ module ere_bank_fifo
     end
   end
 
-  // Pointers
+  // Pointers and counts; a squash never frees in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
-      free_pointer <= 4'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      free_pointer <= '0;
+      used <= '0;
+      waiting <= '0;
     end else begin
-      write_pointer <= write_pointer + written;
+      write_pointer <= advance(write_pointer, written);
+      used <= used + COUNT_BITS'(written) - COUNT_BITS'(free);
       if (rewind) begin
         read_pointer <= free_pointer;
-      end else if (issue) begin
-        read_pointer <= read_pointer + 4'd1;
+        waiting <= used + COUNT_BITS'(written);
+      end else begin
+        if (issue) begin
+          read_pointer <= advance(read_pointer, 2'd1);
+        end
+        waiting <= waiting + COUNT_BITS'(written) - COUNT_BITS'(issue);
       end
       if (free) begin
-        free_pointer <= free_pointer + 4'd1;
+        free_pointer <= advance(free_pointer, 2'd1);
       end
     end
   end
 
-  assign head_valid = (read_pointer != write_pointer);
-  assign head_index = read_pointer[2:0];
-  assign head_bucket = entry_bucket[read_pointer[2:0]];
+  assign head_valid = (waiting != '0);
+  assign head_index = read_pointer;
+  assign head_bucket = entry_bucket[read_pointer];
 
   assign read_key = entry_key[read_index];
   assign read_grad = entry_grad[read_index];
 
-  assign empty = (free_pointer == write_pointer);
+  assign empty = (used == '0);
 
   // Credits keep the top from writing a full FIFO
-  logic [3:0] used;
-
-  assign used = write_pointer - free_pointer;
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      fifo_overflow: assert (5'(used) + 5'(written) <= 5'(FIFO_DEPTH));
+      fifo_overflow: assert (32'(used) + 32'(written) <= 32'(FIFO_DEPTH));
+      rewind_alone: assert (!(rewind & free));
     end
   end
 

@@ -13,7 +13,7 @@ module ere_bank_issue
 
   // FIFO head
   input  logic                   head_valid,
-  input  logic [2:0]             head_index,
+  input  logic [FIFO_INDEX_BITS-1:0] head_index,
   input  logic [BUCKET_BITS-1:0] head_bucket,
   output logic                   issue_update,
 
@@ -57,7 +57,7 @@ module ere_bank_issue
   output logic                   i_sweep,
   output logic                   i_read,
   output logic [BUCKET_BITS-1:0] i_bucket,
-  output logic [2:0]             i_index,
+  output logic [FIFO_INDEX_BITS-1:0] i_index,
   output logic [1:0]             i_forward
 );
 
