@@ -72,14 +72,26 @@ module ere_distributor
     return difference[STAMP_BITS-1];
   endfunction
 
-  // Credit flags, padded to eight banks. A credit returning in this cycle
-  // is already counted, which closes the credit loop in six cycles.
+  // Returned credits are registered at the west end first, because the
+  // pulse crosses the whole spine from the farthest bank. The credit loop is
+  // then seven cycles, which the twelve FIFO entries cover.
+  logic [BANKS-1:0] credit_return_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return_q <= '0;
+    end else begin
+      credit_return_q <= upd_credit;
+    end
+  end
+
+  // Credit flags, padded to eight banks
   always_comb begin
     credit_one = '0;
     credit_two = '0;
     for (int b = 0; b < BANKS; b++) begin
-      credit_one[b] = credit_q[b] != 4'd0 || upd_credit[b];
-      credit_two[b] = credit_q[b] > 4'd1 || (credit_q[b] == 4'd1 && upd_credit[b]);
+      credit_one[b] = credit_q[b] != 4'd0 || credit_return_q[b];
+      credit_two[b] = credit_q[b] > 4'd1 || (credit_q[b] == 4'd1 && credit_return_q[b]);
     end
   end
 
@@ -132,7 +144,7 @@ module ere_distributor
         logic take1;
         take0 = send0 && head0_bank == 3'(b);
         take1 = send1 && head1_bank == 3'(b);
-        credit_q[b] <= credit_q[b] - {3'b0, take0} - {3'b0, take1} + {3'b0, upd_credit[b]};
+        credit_q[b] <= credit_q[b] - {3'b0, take0} - {3'b0, take1} + {3'b0, credit_return_q[b]};
       end
     end
   end
