@@ -22,20 +22,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false},
-    {"port": "eg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "eg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": {"top": "ere_tb", "files": [], "plusargs": []},
+  "bench": {
+    "top": "ere_tb",
+    "files": [
+      "tb/ere_tb_pkg.sv",
+      "tb/ere_tb_ingress.sv",
+      "tb/ere_tb_adapter.sv",
+      "tb/ere_tb_apb.sv",
+      "tb/ere_tb_scoreboard.sv",
+      "tb/ere_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/fp32_add.hex",
+      "tests/cases/hash.hex",
+      "tests/cases/sequence.hex",
+      "tests/cases/sequence_rows.hex"
+    ],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=six_banks",
+      "+test=bank_rate",
+      "+test=hot_row",
+      "+test=evict",
+      "+test=order",
+      "+test=reset_flush",
+      "+test=resets",
+      "+test=errors",
+      "+test=apb",
+      "+test=flush"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/ere_model.py",
-  "macros": ["ere_bank", "fakeram7_256x34"],
+  "macros": [
+    "ere_bank",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ere/config.mk", "sdc": ["constraints/ere_func.sdc"]},
-  "goal": {"figure": "bench_ingress_updates_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ere/config.mk",
+    "sdc": [
+      "constraints/ere_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingress_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

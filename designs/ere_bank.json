@@ -13,15 +13,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "ere_tb", "files": [], "plusargs": [], "instance": "dut.gen_bank[0].u_bank"},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ere_tb",
+    "files": [
+      "rtl/ere_sync.sv",
+      "rtl/ere_reset_sync.sv",
+      "rtl/ere_ingress.sv",
+      "rtl/ere_distributor.sv",
+      "rtl/ere_egress.sv",
+      "rtl/ere_flush.sv",
+      "rtl/ere_core_regs.sv",
+      "rtl/ere_apb.sv",
+      "rtl/ere.sv",
+      "tb/ere_tb_pkg.sv",
+      "tb/ere_tb_ingress.sv",
+      "tb/ere_tb_adapter.sv",
+      "tb/ere_tb_apb.sv",
+      "tb/ere_tb_scoreboard.sv",
+      "tb/ere_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/fp32_add.hex",
+      "tests/cases/hash.hex",
+      "tests/cases/sequence.hex",
+      "tests/cases/sequence_rows.hex"
+    ],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload",
+      "+test=six_banks",
+      "+test=bank_rate",
+      "+test=hot_row",
+      "+test=evict",
+      "+test=order",
+      "+test=reset_flush",
+      "+test=resets",
+      "+test=errors",
+      "+test=apb",
+      "+test=flush"
+    ],
+    "instance": "dut.gen_bank[0].u_bank"
+  },
   "spec": "doc/spec.rst",
   "model": "model/ere_model.py",
-  "macros": ["fakeram7_256x34"],
+  "macros": [
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ere_bank/config.mk", "sdc": ["constraints/ere_bank_func.sdc"]},
-  "goal": {"figure": "bench_bank_updates_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ere_bank/config.mk",
+    "sdc": [
+      "constraints/ere_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bank_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

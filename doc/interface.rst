@@ -164,6 +164,10 @@ Reset          Clock        Effect of this reset alone
                             low while it lasts. Rows wait in the staging queue and are not lost.
 =============  ===========  ===================================================================
 
+Each reset port must stay low for at least two cycles of its clock. The
+adapter must discard beats that it sees at the first two edges after it
+asserts ``eg_rst_n``, since they were sent before the engine saw the reset.
+
 A core-side access in flight when the core enters reset ends with
 ``apb_pslverr``; a write in it may or may not have taken effect, and is then
 undone by the reset in any case.

@@ -20,17 +20,24 @@ engine*. This page describes how the engine is built.
 Levels and sizes
 ----------------
 
-=========  ============  =========  ====================  ===============================
-Level      Module        Placed     Cell estimate         Sign-off configuration
-=========  ============  =========  ====================  ===============================
-Top        ``ere``       once       18,000 own cells      ``signoff/ere.toml``
-Bank       ``ere_bank``  ``BANKS``  25,000 to 27,000      ``signoff/ere_bank.toml``
-=========  ============  =========  ====================  ===============================
+=========  ============  =========  ===========  ================  ===============================
+Level      Module        Placed     Plan         First synthesis   Sign-off configuration
+=========  ============  =========  ===========  ================  ===============================
+Top        ``ere``       once       18,000       17,997            ``signoff/ere.toml``
+Bank       ``ere_bank``  ``BANKS``  25,000       44,889            ``signoff/ere_bank.toml``
+=========  ============  =========  ===========  ================  ===============================
 
 ``BANKS`` is a parameter of ``ere`` only, from 6 to 8. The bank has no
 parameter that the top overrides. After the first synthesis of both levels,
 ``BANKS`` is set to the value whose total (top plus ``BANKS`` banks) lies
-nearest 218,000 cells; the choice and its figures are in the run records.
+nearest 218,000 cells. The bank came out at 44,889 cells against the plan's
+25,000, mostly in the input FIFO (7,474), the eviction buffer (6,210), the
+protection unit (5,980) and eight lanes of about 2,300 each. Six banks give
+about 287,000 cells, seven 332,000 and eight 377,000, so ``BANKS`` is 6 and the
+engine holds 1,536 rows in 54 SRAMs. The cell area is closer to the plan than
+the count (about 6,100 um2 a bank placed, against 5,450), since most of the
+extra cells are small. The bank is still well above its estimate, and no
+function was cut to bring it down.
 
 Data flow
 ---------
@@ -87,7 +94,7 @@ With ``n`` banks active, the update goes to the k-th active bank (counted from
 bank 0), where ``k = (h * n) >> 16``. This spreads keys evenly over any
 number of active banks, 6 and 7 included.
 
-The distributor keeps a credit counter for each bank's input FIFO (eight
+The distributor keeps a credit counter for each bank's input FIFO (twelve
 credits). Each queued update carries an 8-bit stamp, the low bits of a cycle
 counter when it was accepted. An update is older than another if it was
 accepted in an earlier cycle, or in the same cycle on stream 0. A stream's
@@ -131,8 +138,9 @@ meet. The staging queue has six entries, enough to cover the three cycles at
 one row per cycle.
 
 The owner map (64 entries of 3 bits) gives the package as a row enters the
-staging queue. The egress register sends the queue head while the credit count
-is above zero. The count and the ``eg_credit`` input register are reset only
+staging queue. The egress register takes the queue head while the credit
+count, less the beat on the port in this cycle, is above zero, and keeps its
+row while a link reset closes the port. The count and the ``eg_credit`` input register are reset only
 by the link reset. A beat spends a credit exactly when the registered
 ``eg_valid`` is high, so a reset that closes the port never leaves the count
 and the port disagreeing (DR-11).
@@ -199,7 +207,9 @@ Port                    Dir  Width  Function
 ``evt_sum``             out  256    row sums, zero unless granted two edges before
 ``ctl_enable``          in   1      bank active; low stops the bank's clock
 ``ctl_flush``           in   1      one-cycle pulse: sweep every bucket
-``ctl_idle``            out  1      FIFO, pipeline and recovery empty
+``ctl_idle``            out  1      FIFO, pipeline and recovery empty, loaded with the
+                                    state after its edge, so a FIFO write at that edge
+                                    keeps it low
 ``ctl_init_done``       out  1      initialization finished since reset
 ``ctl_flush_done``      out  1      sweep finished and eviction buffer empty; falls by the
                                     second edge after ``ctl_flush``, reset value 0
@@ -224,12 +234,21 @@ laid along the pin edge.
 Input FIFO and credits
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The input FIFO has eight entries and two write ports. It holds key, bucket and
+The input FIFO has twelve entries and two write ports. It holds key, bucket and
 gradients. When both streams write in one cycle, ``upd1_first`` picks which
 is written first. An entry is freed, and ``upd_credit`` pulses, when its
 update leaves stage C with no parity error; a squash only replays that update
-and younger ones, so the entry is never needed again. The credit loop is six
-cycles: taken at edge 2, reusable at edge 8.
+and younger ones, so the entry is never needed again. The top registers the
+returning pulse at the west end before counting it, because it crosses the
+whole spine, so the credit loop is seven cycles: taken at edge 2, reusable at
+edge 9 when the update issues at once.
+
+The depth was set from the ingress rate at six banks, where each bank carries
+a third of an update a cycle against its capacity of a half. A cycle model of
+the distributor and the credit loop gives 1.989 to 1.992 updates a cycle at
+ingress with eight entries, 1.997 to 1.999 with ten and 1.9995 to 2.000 with
+twelve (seven-cycle loop, random keys). With eight entries the top-level
+bench measured 1.9853, under the 1.99 goal.
 
 Issue
 ~~~~~
@@ -328,21 +347,25 @@ not a power of two (3, 5, 6, 7, 9, ..., 39). Check bit i (0 to 5) is the XOR
 of the data bits whose position has bit i set. For every SRAM, each block of
 32 buckets (bucket bits 7:5) has six check bits in flops: the XOR of the check
 bits of its 32 words, 432 flops a bank. A write changes them by ``H(old) ^
-H(new)``. The old word's check bits come from the operand mux output, so a
-forwarded row uses the word that is really replaced, never the stale SRAM word.
+H(new)``. The old word's check bits come from the row chosen by the
+forwarding select (SRAM read, A3 register or write-stage copy), before a miss
+replaces the adder operand by +0, so a forwarded row uses the word that is
+really replaced, never the stale SRAM word.
 A correction write leaves them unchanged, because they already describe the
 corrected word.
 
 Recovery
 ~~~~~~~~
 
-A parity error in a word that an operation uses is found at stage C. That
-operation and every younger one that has issued are squashed: they do not
+Stage C checks the parity of every word that an update or sweep reads from
+the SRAM and does not take from forwarding, the lane words of an empty row
+included, because every replaced word feeds the check-bit update. A parity
+error squashes the operation and every younger one that has issued: they do not
 write, their claims are released and the FIFO read pointer goes back to the
 first squashed update. Older operations finish their writes. The recovery
 sequencer then reads the 32 buckets of the block in all nine SRAMs and, for
-each SRAM, XORs the check bits of the words with good parity and counts the
-words with bad parity.
+each SRAM, XORs the check bits of all 32 words, the bad one included, and
+counts the words with bad parity.
 
 * One bad word in an SRAM: the syndrome is the stored check bits XOR the
   check bits of all 32 words read. Zero means the parity bit itself flipped;
@@ -352,6 +375,9 @@ words with bad parity.
 * Two or more bad words in an SRAM: every row that holds one is written
   empty (all nine words zero), a lost event is reported for each, and the
   block is read again to rebuild its check bits from what it now holds.
+
+Corrections are written before lost rows are cleared, so a corrected key
+word can never make a lost row valid again.
 
 The squashed updates then issue again from the FIFO, which still holds them,
 and an interrupted sweep restarts at its failing bucket.

@@ -1,0 +1,1542 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the reduce engine
+module ere_tb;
+
+  import ere_tb_pkg::*;
+
+  // The scan ports are as wide as eight banks need. The engine's own banks
+  // and egress_credits are read from CONFIG before the core leaves reset.
+  localparam int SCAN_BITS = 4 + 4 * MAX_BANKS;
+  localparam logic [31:0] ID_VALUE = 32'h4552_4501;
+
+  // Clocks and resets
+
+  real core_period;
+  real apb_period;
+  real apb_phase;
+  logic core_clk;
+  logic apb_clk;
+  logic core_rst_n;
+
+  initial begin
+    core_period = 1.25;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // apb_clk is offset by an odd amount so its edges never meet core_clk's
+  initial begin
+    apb_period = 10.0;
+    apb_phase = 3.17;
+    apb_clk = 1'b0;
+    #(apb_phase);
+    forever begin
+      #(apb_period / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  // Engine and bench components
+
+  logic         in0_valid;
+  logic         in0_ready;
+  logic [31:0]  in0_key;
+  logic [127:0] in0_grad;
+  logic         in1_valid;
+  logic         in1_ready;
+  logic [31:0]  in1_key;
+  logic [127:0] in1_grad;
+  logic         eg_valid;
+  logic [31:0]  eg_key;
+  logic [255:0] eg_sum;
+  logic [2:0]   eg_pkg;
+  logic         eg_credit;
+  logic         eg_rst_n;
+  logic         apb_rst_n;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+  logic         scan_en;
+  logic [SCAN_BITS-1:0] scan_in;
+  logic [SCAN_BITS-1:0] scan_out;
+
+  ere dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .in0_valid(in0_valid),
+    .in0_ready(in0_ready),
+    .in0_key(in0_key),
+    .in0_grad(in0_grad),
+    .in1_valid(in1_valid),
+    .in1_ready(in1_ready),
+    .in1_key(in1_key),
+    .in1_grad(in1_grad),
+    .eg_valid(eg_valid),
+    .eg_key(eg_key),
+    .eg_sum(eg_sum),
+    .eg_pkg(eg_pkg),
+    .eg_credit(eg_credit),
+    .eg_rst_n(eg_rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  ere_tb_ingress u_in0 (
+    .clk(core_clk),
+    .ready(in0_ready),
+    .valid(in0_valid),
+    .key(in0_key),
+    .grad(in0_grad)
+  );
+
+  ere_tb_ingress u_in1 (
+    .clk(core_clk),
+    .ready(in1_ready),
+    .valid(in1_valid),
+    .key(in1_key),
+    .grad(in1_grad)
+  );
+
+  ere_tb_adapter u_adapter (
+    .clk(core_clk),
+    .eg_valid(eg_valid),
+    .eg_credit(eg_credit),
+    .eg_rst_n(eg_rst_n)
+  );
+
+  ere_tb_apb u_apb (
+    .clk(apb_clk),
+    .rst_n(apb_rst_n),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  ere_tb_scoreboard u_scoreboard (
+    .clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .in0_valid(in0_valid),
+    .in0_ready(in0_ready),
+    .in0_key(in0_key),
+    .in0_grad(in0_grad),
+    .in1_valid(in1_valid),
+    .in1_ready(in1_ready),
+    .in1_key(in1_key),
+    .in1_grad(in1_grad),
+    .eg_valid(eg_valid),
+    .eg_key(eg_key),
+    .eg_sum(eg_sum),
+    .eg_pkg(eg_pkg)
+  );
+
+  // Bench state
+
+  string test;
+  int banks;
+  int egress_credits;
+  logic [7:0] all_banks;
+  int unsigned failures;
+  logic flush_running;
+  longint unsigned flush_written;
+
+  initial begin
+    test = "workload";
+    banks = MAX_BANKS;
+    egress_credits = 16;
+    all_banks = 8'hFF;
+    failures = 0;
+    flush_running = 1'b0;
+    flush_written = 0;
+    note_flush = 1'b0;
+    core_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL: %s (core cycle %0d, %0t)", message, u_scoreboard.cycle, $realtime);
+    failures++;
+  endfunction
+
+  function automatic longint unsigned now();
+    return u_scoreboard.cycle;
+  endfunction
+
+  task automatic wait_cycles(input int unsigned count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_apb_cycles(input int unsigned count);
+    repeat (count) @(posedge apb_clk);
+  endtask
+
+  // Registers
+
+  // Owner map, shift and flush writes may act anywhere inside their
+  // transfer, so the scoreboard hears of them at both ends.
+  logic note_flush;
+
+  task automatic note_begin(input logic [11:0] addr, input logic [31:0] data,
+                            input longint unsigned start);
+    note_flush = 1'b0;
+    if (addr[11:2] == REG_OWNER_SHIFT[11:2]) begin
+      u_scoreboard.owner_write_begin(1'b1, 0, data, start);
+    end else if (addr[11:8] == 4'h1) begin
+      u_scoreboard.owner_write_begin(1'b0, int'(addr[7:2]), data, start);
+    end else if (addr[11:2] == REG_CONTROL[11:2] && data[0] && !flush_running) begin
+      u_scoreboard.flush_write_begin(start);
+      note_flush = 1'b1;
+      flush_running = 1'b1;
+    end
+  endtask
+
+  task automatic note_end(input logic [11:0] addr, input logic [31:0] data, input logic ok);
+    if (addr[11:2] == REG_OWNER_SHIFT[11:2] || addr[11:8] == 4'h1) begin
+      u_scoreboard.owner_write_end(ok);
+    end else if (addr[11:2] == REG_BANK_ENABLE[11:2] && ok) begin
+      u_scoreboard.enable = data[7:0] & all_banks;
+    end else if (note_flush) begin
+      u_scoreboard.flush_write_end(ok);
+      flush_running = ok;
+      flush_written = now();
+      if (ok) begin
+        $display("flush written by cycle %0d", now());
+      end
+    end
+  endtask
+
+  // Register accesses of the runs all go through one process, so the
+  // transfer is elaborated once and not at every call site.
+  event request;
+  event reply;
+  logic request_write;
+  logic request_note;
+  logic [11:0] request_addr;
+  logic [31:0] request_data;
+  logic [31:0] reply_data;
+  logic reply_error;
+  logic reply_abandoned;
+
+  always begin
+    longint unsigned start;
+    @(request);
+    start = now();
+    if (request_note && request_write) begin
+      note_begin(request_addr, request_data, start);
+    end
+    u_apb.transfer(request_write, request_addr, request_data, 1'b0, reply_data, reply_error,
+                   reply_abandoned);
+    if (request_note && request_write) begin
+      note_end(request_addr, request_data, !reply_error && !reply_abandoned);
+    end
+    -> reply;
+  end
+
+  task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, output logic error);
+    request_write = write;
+    request_note = 1'b1;
+    request_addr = addr;
+    request_data = data;
+    -> request;
+    @(reply);
+    rdata = reply_data;
+    error = reply_error || reply_abandoned;
+    if (reply_abandoned) begin
+      fail($sformatf("transfer to %03h abandoned", addr));
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    reg_access(1'b1, addr, data, rdata, error);
+    if (error) begin
+      fail($sformatf("write of %08h to %03h ended with pslverr", data, addr));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    reg_access(1'b0, addr, 32'd0, data, error);
+    if (error) begin
+      fail($sformatf("read of %03h ended with pslverr", addr));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) begin
+      fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+    end
+  endtask
+
+  task automatic reg_expect_error(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                                  input string name);
+    logic [31:0] rdata;
+    logic error;
+    request_write = write;
+    request_note = 1'b0;
+    request_addr = addr;
+    request_data = data;
+    -> request;
+    @(reply);
+    error = reply_error;
+    if (!error || reply_abandoned) begin
+      fail($sformatf("%s %s at %03h ended without pslverr", name, write ? "write" : "read", addr));
+    end
+  endtask
+
+  task automatic expect_irq(input logic level, input string name);
+    wait_apb_cycles(4);
+    if (apb_irq !== level) begin
+      fail($sformatf("apb_irq is %b, expected %b: %s", apb_irq, level, name));
+    end
+  endtask
+
+  // Initialization and flush
+
+  task automatic wait_init();
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic error;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_access(1'b0, REG_STATUS, 32'd0, rdata, error);
+      status = error ? 32'd0 : rdata;
+      if (status[0]) begin
+        break;
+      end
+      polls++;
+      if (polls > 200) begin
+        fail("STATUS.INIT_DONE never rose");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_flush_done();
+    logic [31:0] status;
+    longint unsigned start;
+    int polls;
+    polls = 0;
+    forever begin
+      start = now();
+      reg_read(REG_STATUS, status);
+      if (!status[1]) begin
+        break;
+      end
+      if (u_scoreboard.last_accept > flush_written && u_scoreboard.last_accept <= start) begin
+        fail($sformatf("update taken at cycle %0d during a flush", u_scoreboard.last_accept));
+      end
+      polls++;
+      if (polls > 2000) begin
+        fail("flush never finished");
+        break;
+      end
+    end
+    if (!status[2]) begin
+      fail("STATUS.FLUSH_DONE low after a flush");
+    end
+    if (u_scoreboard.flush_open) begin
+      u_scoreboard.finish_flush();
+    end
+    flush_running = 1'b0;
+    $display("flush done by cycle %0d, %0d rows sent so far", now(), u_scoreboard.rows);
+  endtask
+
+  task automatic flush();
+    reg_write(REG_CONTROL, 32'd1);
+    wait_flush_done();
+  endtask
+
+  task automatic wait_drained(input int unsigned extra);
+    int unsigned waited;
+    waited = 0;
+    while (!u_in0.idle() || !u_in1.idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == 30000) begin
+        fail($sformatf("%0d and %0d updates still offered after %0d cycles", u_in0.depth(),
+                       u_in1.depth(), waited));
+      end
+    end
+    wait_cycles(extra);
+  endtask
+
+  // Resets
+
+  task automatic start_up();
+    u_in0.drive_delay = core_period * 0.2;
+    u_in1.drive_delay = core_period * 0.2;
+    u_adapter.drive_delay = core_period * 0.2;
+    core_rst_n = 1'b0;
+    wait_cycles(12);
+    wait_apb_cycles(3);
+    @(posedge apb_clk);
+    #(apb_period * 0.3);
+    u_apb.rst_n = 1'b1;
+    wait_apb_cycles(3);
+    read_config();
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    u_adapter.eg_rst_n = 1'b1;
+    wait_init();
+  endtask
+
+  task automatic read_config();
+    logic [31:0] data;
+    reg_read(REG_CONFIG, data);
+    banks = int'(data[3:0]);
+    egress_credits = int'(data[12:8]);
+    if (banks < 6 || banks > MAX_BANKS || egress_credits == 0 || data[31:13] != 0 || data[7:4] != 0) begin
+      fail($sformatf("CONFIG reads %08h", data));
+      banks = MAX_BANKS;
+      egress_credits = 16;
+    end
+    all_banks = 8'((1 << banks) - 1);
+    u_scoreboard.banks = banks;
+    u_scoreboard.clear_state();
+    u_adapter.credits = egress_credits;
+    $display("engine with %0d banks and %0d egress credits", banks, egress_credits);
+  endtask
+
+  task automatic core_reset(input int unsigned hold_cycles, input real offset);
+    @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    flush_running = 1'b0;
+    wait_cycles(hold_cycles);
+    @(posedge core_clk);
+    #(offset);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Keys and gradients
+
+  task automatic push(input int stream, input logic [31:0] key, input logic [127:0] grad);
+    if (stream == 0) begin
+      u_in0.push(key, grad);
+    end else begin
+      u_in1.push(key, grad);
+    end
+  endtask
+
+  function automatic longint unsigned taken();
+    return u_scoreboard.accepted[0] + u_scoreboard.accepted[1];
+  endfunction
+
+  // Updates taken per cycle over a window, with both queues kept full
+  task automatic measure(input int unsigned warm, input int unsigned window, output real rate);
+    longint unsigned first;
+    longint unsigned rows;
+    wait_cycles(warm);
+    first = taken();
+    rows = u_scoreboard.rows;
+    wait_cycles(window);
+    rate = real'(taken() - first) / real'(window);
+    $display("window of %0d cycles: %0d updates taken, %0d rows sent", window, taken() - first,
+             u_scoreboard.rows - rows);
+  endtask
+
+  // Vectors from the model
+
+  logic [79:0] fp_vectors [0:4095];
+  logic [79:0] hash_vectors [0:1023];
+
+  task automatic check_vectors();
+    logic [31:0] result;
+    int count;
+    int bad;
+    for (int i = 0; i < 4096; i++) begin
+      fp_vectors[i] = '0;
+    end
+    for (int i = 0; i < 1024; i++) begin
+      hash_vectors[i] = '0;
+    end
+    $readmemh("tests/cases/fp32_add.hex", fp_vectors);
+    $readmemh("tests/cases/hash.hex", hash_vectors);
+
+    count = int'(fp_vectors[0]);
+    bad = 0;
+    if (count < 1000 || count > 4095) begin
+      fail($sformatf("tests/cases/fp32_add.hex holds %0d vectors", count));
+    end
+    for (int i = 1; i <= count && i < 4096; i++) begin
+      result = lane_add(fp_vectors[i][79:48], fp_vectors[i][47:32]);
+      if (result !== fp_vectors[i][31:0]) begin
+        if (bad < 10) begin
+          fail($sformatf("fp32 add %08h + %04h gives %08h, model %08h", fp_vectors[i][79:48],
+                         fp_vectors[i][47:32], result, fp_vectors[i][31:0]));
+        end
+        bad++;
+      end
+    end
+
+    count = int'(hash_vectors[0]);
+    if (count < 100 || count > 1023) begin
+      fail($sformatf("tests/cases/hash.hex holds %0d vectors", count));
+    end
+    for (int i = 1; i <= count && i < 1024; i++) begin
+      if (key_hash(hash_vectors[i][79:48]) !== hash_vectors[i][47:24]
+          || bank_of(hash_vectors[i][79:48], 8'hFF) != int'(hash_vectors[i][23:16])
+          || bank_of(hash_vectors[i][79:48], 8'h7F) != int'(hash_vectors[i][15:8])
+          || bank_of(hash_vectors[i][79:48], 8'h3F) != int'(hash_vectors[i][7:0])) begin
+        if (bad < 10) begin
+          fail($sformatf("hash of %08h differs from the model", hash_vectors[i][79:48]));
+        end
+        bad++;
+      end
+    end
+    $display("vectors: fp32 add and hash checked against the model, %0d differences", bad);
+  endtask
+
+  // End of every run: drain, then nothing may be left
+
+  task automatic finish_run();
+    logic [31:0] rows_before;
+    wait_drained(20);
+    u_adapter.hold = 1'b0;
+    flush();
+    if (u_scoreboard.held() != 0 || u_scoreboard.owed() != 0) begin
+      fail($sformatf("scoreboard holds %0d rows and %0d owed after the last flush",
+                     u_scoreboard.held(), u_scoreboard.owed()));
+    end
+    while (u_adapter.owed() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(8);
+    reg_expect(REG_CREDITS, egress_credits, "CREDITS at the end");
+    rows_before = 32'(u_scoreboard.rows);
+    flush();
+    if (u_scoreboard.rows != 64'(rows_before)) begin
+      fail("a flush of an empty engine sent rows");
+    end
+
+    failures += u_scoreboard.failures + u_adapter.failures + u_apb.failures;
+    $display("summary: %0d and %0d updates taken, %0d rows checked, %0d beats, %0d core cycles",
+             u_scoreboard.accepted[0], u_scoreboard.accepted[1], u_scoreboard.rows,
+             u_adapter.beats, now());
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    limit_us = 60.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us in test %s", limit_us, test);
+    $finish;
+  end
+
+  // Main
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    $display("test %s, core period %0.3f ns", test, core_period);
+    check_vectors();
+    start_up();
+
+    case (test)
+      "workload": test_workload();
+      "six_banks": test_six_banks();
+      "bank_rate": test_bank_rate();
+      "hot_row": test_hot_row();
+      "evict": test_evict();
+      "order": test_order();
+      "reset_flush": test_reset_flush();
+      "resets": test_resets();
+      "errors": test_errors();
+      "apb": test_apb();
+      "flush": test_flush();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    finish_run();
+  end
+
+  // Traffic helpers
+
+  logic [31:0] pool [$];
+
+  task automatic make_pool(input int unsigned size);
+    pool.delete();
+    repeat (size) begin
+      pool.push_back($urandom);
+    end
+  endtask
+
+  task automatic push_pool(input int unsigned count);
+    repeat (count) begin
+      u_in0.push(pool[$urandom_range(pool.size() - 1)], random_grad());
+      u_in1.push(pool[$urandom_range(pool.size() - 1)], random_grad());
+    end
+  endtask
+
+  // every key of the pool once, on alternate streams
+  task automatic push_each();
+    foreach (pool[i]) begin
+      push(i % 2, pool[i], random_grad());
+    end
+  endtask
+
+  task automatic check_rate(input string name, input real rate, input real target);
+    if (rate < target) begin
+      fail($sformatf("%s is %0.4f, below %0.3f", name, rate, target));
+    end
+  endtask
+
+  task automatic check_waits(input string phase, input int unsigned bound);
+    $display("%s: longest wait of an offered update %0d and %0d cycles", phase, u_in0.max_wait,
+             u_in1.max_wait);
+    if (u_in0.max_wait > bound || u_in1.max_wait > bound) begin
+      fail($sformatf("%s: an offered update waited more than %0d cycles", phase, bound));
+    end
+    u_in0.restart_wait();
+    u_in1.restart_wait();
+  endtask
+
+  task automatic wait_taken(input longint unsigned count, input int unsigned limit, input string what);
+    int unsigned waited;
+    waited = 0;
+    while (taken() < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no update taken in %0d cycles", what, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_register(input logic [11:0] addr, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    for (int polls = 0; polls < 40; polls++) begin
+      reg_read(addr, data);
+      if (data == expected) begin
+        return;
+      end
+    end
+    fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+  endtask
+
+  // Error injection
+
+  task automatic inject(input int bank, input int sram, input int bit_index);
+    reg_write(REG_INJECT, {1'b1, 4'd0, 3'(bank), 4'd0, 4'(sram), 10'd0, 6'(bit_index)});
+  endtask
+
+  function automatic logic [31:0] inject_used(input int bank, input int sram, input int bit_index);
+    return {5'd0, 3'(bank), 4'd0, 4'(sram), 10'd0, 6'(bit_index)};
+  endfunction
+
+  function automatic logic [31:0] log_entry(input logic lost, input int bank, input int sram,
+                                            input int bucket);
+    return {1'b1, lost, 3'd0, 3'(bank), 4'd0, 4'(sram), 8'd0, 8'(bucket)};
+  endfunction
+
+  task automatic update(input logic [31:0] key);
+    push($urandom_range(1), key, random_grad());
+    wait_drained(40);
+  endtask
+
+  task automatic clear_errors();
+    reg_write(REG_ERR_CORRECTED, 32'd0);
+    reg_write(REG_ERR_LOST, 32'd0);
+    reg_write(REG_ERR_LOG, 32'd0);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // Runs
+
+  // Both streams valid every cycle over about 1,000 keys, so evictions stay
+  // well under one row per cycle; also the run that gives power activity.
+  task automatic test_workload();
+    real rate;
+    make_pool(1000);
+    push_pool(4600);
+    measure(300, 4000, rate);
+    $display("FIGURE ingress_updates_per_cycle %0.4f", rate);
+    check_rate("ingress_updates_per_cycle", rate, 1.99);
+
+    // flush against traffic, which resumes after it
+    reg_write(REG_CONTROL, 32'd1);
+    wait_flush_done();
+    push_pool(300);
+    wait_drained(20);
+  endtask
+
+  // Six banks active, as with BANKS = 6, then enables that change at flushes
+  task automatic test_six_banks();
+    real rate;
+    reg_write(REG_BANK_ENABLE, 32'h3F);
+    reg_expect(REG_BANK_ENABLE, 32'h3F, "BANK_ENABLE");
+    reg_expect(REG_BANK_ACTIVE, 32'(all_banks), "BANK_ACTIVE before the flush");
+    flush();
+    reg_expect(REG_BANK_ACTIVE, 32'h3F, "BANK_ACTIVE after the flush");
+
+    make_pool(1000);
+    push_pool(3600);
+    measure(300, 3000, rate);
+    $display("six banks: ingress_updates_per_cycle %0.4f", rate);
+    check_rate("ingress_updates_per_cycle with six banks", rate, 1.99);
+
+    // an enable written during traffic waits for the next flush
+    reg_write(REG_BANK_ENABLE, 32'h3E);
+    reg_expect(REG_BANK_ACTIVE, 32'h3F, "BANK_ACTIVE before the next flush");
+    wait_drained(20);
+    flush();
+    reg_expect(REG_BANK_ACTIVE, 32'h3E, "BANK_ACTIVE after the next flush");
+    push_pool(300);
+    wait_drained(20);
+
+    // all enables clear is refused at the flush
+    reg_write(REG_BANK_ENABLE, 32'h0);
+    flush();
+    reg_expect(REG_BANK_ACTIVE, 32'h3E, "BANK_ACTIVE after a refused change");
+
+    // banks that are not the first ones
+    reg_write(REG_BANK_ENABLE, 32'h2D);
+    flush();
+    reg_expect(REG_BANK_ACTIVE, 32'h2D, "BANK_ACTIVE");
+    push_pool(600);
+    wait_drained(20);
+    flush();
+    reg_write(REG_BANK_ENABLE, 32'(all_banks));
+    flush();
+    reg_expect(REG_BANK_ACTIVE, 32'(all_banks), "BANK_ACTIVE with every bank");
+    push_pool(200);
+  endtask
+
+  // Every key in one bank, on buckets far enough apart to avoid hazards
+  task automatic test_bank_rate();
+    logic [31:0] keys0 [64];
+    logic [31:0] keys1 [64];
+    int bank;
+    real rate;
+    bank = $urandom_range(banks - 1);
+    for (int j = 0; j < 64; j++) begin
+      keys0[j] = key_in(bank, j, all_banks);
+      keys1[j] = key_in(bank, 128 + j, all_banks);
+    end
+    for (int i = 0; i < 1000; i++) begin
+      u_in0.push(keys0[i % 64], random_grad());
+      u_in1.push(keys1[i % 64], random_grad());
+    end
+    measure(300, 3000, rate);
+    $display("FIGURE bank_updates_per_cycle %0.4f", rate);
+    check_rate("bank_updates_per_cycle", rate, 0.495);
+  endtask
+
+  // One key on both streams, then a single-bit error in another word of
+  // the same block, which the block's check bits must correct exactly
+  task automatic test_hot_row();
+    logic [31:0] hot;
+    logic [31:0] other;
+    int bank;
+    int bucket;
+    int other_bucket;
+    int sram;
+    int bit_index;
+    real rate;
+
+    hot = $urandom;
+    bank = bank_of(hot, all_banks);
+    bucket = bucket_of(hot);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    for (int i = 0; i < 600; i++) begin
+      u_in0.push(hot, order_grad());
+      u_in1.push(hot, order_grad());
+    end
+    measure(200, 3000, rate);
+    $display("FIGURE hot_row_updates_per_cycle %0.4f", rate);
+    check_rate("hot_row_updates_per_cycle", rate, 0.33);
+    wait_drained(30);
+
+    other_bucket = (bucket & 8'hE0) | ((bucket + 1 + $urandom_range(30)) & 8'h1F);
+    other = key_in(bank, other_bucket, all_banks);
+    // an exponent or sign bit, which no later addition can hide
+    sram = 1 + $urandom_range(7);
+    bit_index = 23 + $urandom_range(8);
+    update(other);
+    $display("hot row in bank %0d bucket %0d; error in SRAM %0d bit %0d of bucket %0d", bank, bucket,
+             sram, bit_index, other_bucket);
+    inject(bank, sram, bit_index);
+    update(other);
+    wait_register(REG_INJECT, inject_used(bank, sram, bit_index), "INJECT after its word was written");
+
+    // the hot row runs again in the same block before the word is read
+    for (int i = 0; i < 60; i++) begin
+      u_in0.push(hot, order_grad());
+      u_in1.push(hot, order_grad());
+    end
+    wait_drained(30);
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED before the word is read");
+    update(other);
+    wait_register(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED");
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST");
+    reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, sram, other_bucket), "ERR_LOG");
+    expect_irq(1'b1, "corrected word");
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    expect_irq(1'b0, "status cleared");
+    for (int i = 0; i < 40; i++) begin
+      u_in0.push(hot, order_grad());
+      u_in1.push(other, random_grad());
+    end
+  endtask
+
+  // The model's own update sequence from reset, then a bank where every
+  // update evicts
+  logic [159:0] sequence_updates [0:511];
+  logic [287:0] sequence_rows [0:511];
+
+  task automatic test_evict();
+    int count;
+    int row_count;
+    int bank;
+    logic [31:0] keys [16][3];
+    logic [127:0] grad;
+    logic found;
+    real rate;
+
+    for (int i = 0; i < 512; i++) begin
+      sequence_updates[i] = '0;
+      sequence_rows[i] = '0;
+    end
+    $readmemh("tests/cases/sequence.hex", sequence_updates);
+    $readmemh("tests/cases/sequence_rows.hex", sequence_rows);
+    count = int'(sequence_updates[0]);
+    row_count = int'(sequence_rows[0]);
+    if (count < 10 || count > 511 || row_count < 1 || row_count > 511) begin
+      fail("tests/cases/sequence*.hex missing or empty");
+      count = 0;
+      row_count = 0;
+    end
+
+    // one update at a time, so acceptance follows the file
+    u_scoreboard.captured.delete();
+    u_scoreboard.capture = 1'b1;
+    for (int i = 1; i <= count; i++) begin
+      push(i % 2, sequence_updates[i][159:128], sequence_updates[i][127:0]);
+      wait_taken(64'(i), 2000, "model sequence");
+    end
+    flush();
+    u_scoreboard.capture = 1'b0;
+    if (u_scoreboard.captured.size() != row_count) begin
+      fail($sformatf("model sequence gave %0d rows, the model %0d", u_scoreboard.captured.size(),
+                     row_count));
+    end
+    for (int r = 1; r <= row_count; r++) begin
+      found = 1'b0;
+      foreach (u_scoreboard.captured[i]) begin
+        if (u_scoreboard.captured[i].key == sequence_rows[r][287:256]) begin
+          if (u_scoreboard.captured[i].sum != sequence_rows[r][255:0]) begin
+            fail($sformatf("row %08h differs from the model's", sequence_rows[r][287:256]));
+          end
+          u_scoreboard.captured.delete(i);
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("model row %08h not sent", sequence_rows[r][287:256]));
+      end
+    end
+    $display("model sequence: %0d updates, %0d rows compared with the model's", count, row_count);
+
+    // three keys a bucket over 16 buckets: after the first round every update evicts
+    bank = $urandom_range(banks - 1);
+    for (int j = 0; j < 16; j++) begin
+      for (int k = 0; k < 3; k++) begin
+        do begin
+          keys[j][k] = key_in(bank, 16 * j + 5, all_banks);
+        end while (k > 0 && (keys[j][k] == keys[j][0] || keys[j][k] == keys[j][k-1]));
+      end
+    end
+    for (int round = 0; round < 90; round++) begin
+      for (int j = 0; j < 16; j++) begin
+        grad = random_grad();
+        push(j % 2, keys[j][round % 3], grad);
+      end
+    end
+    measure(200, 2000, rate);
+    $display("evict_updates_per_cycle %0.4f", rate);
+    check_rate("updates per cycle with every update evicting", rate, 0.495);
+  endtask
+
+  // Keys drawn by weight on both streams, with valid withdrawn at four rates.
+  // An offered update must be taken within 128 cycles: past the age limit of
+  // 96 the other stream stops, which leaves a queue's worth of margin.
+  task automatic order_phase(input string name, input logic [31:0] keys [3], input int weights [3],
+                             input int unsigned count);
+    int unsigned gaps [4][2];
+    int pick;
+    gaps = '{'{0, 0}, '{0, 60}, '{60, 0}, '{25, 25}};
+    for (int g = 0; g < 4; g++) begin
+      u_in0.gap_percent = gaps[g][0];
+      u_in1.gap_percent = gaps[g][1];
+      for (int i = 0; i < 2 * count; i++) begin
+        pick = $urandom_range(weights[0] + weights[1] + weights[2] - 1);
+        pick = pick < weights[0] ? 0 : pick < weights[0] + weights[1] ? 1 : 2;
+        push(i % 2, keys[pick], order_grad());
+      end
+      wait_drained(10);
+      check_waits($sformatf("%s, gaps %0d%% and %0d%%", name, gaps[g][0], gaps[g][1]), 128);
+    end
+    u_in0.gap_percent = 0;
+    u_in1.gap_percent = 0;
+  endtask
+
+  // The same key with order-sensitive values: a hog in its bank, a blocked
+  // head for another bank, a colliding key, and the age limit
+  task automatic test_order();
+    logic [31:0] keys [3];
+    int bank;
+    int far_bank;
+    int bucket;
+
+    bank = $urandom_range(banks - 1);
+    far_bank = (bank + 1 + $urandom_range(banks - 2)) % banks;
+    bucket = $urandom_range(255);
+    keys[0] = key_in(bank, bucket, all_banks);
+
+    // another key of the same bank takes its input credits
+    keys[1] = key_in(bank, (bucket + 128) % 256, all_banks);
+    keys[2] = keys[0];
+    order_phase("hog in the same bank", keys, '{1, 1, 0}, 250);
+
+    // a hot key of another bank blocks heads with older updates behind them
+    keys[1] = key_in(far_bank, $urandom_range(255), all_banks);
+    order_phase("blocked heads for another bank", keys, '{1, 2, 0}, 250);
+
+    // and a key in the same bucket evicts the row now and then
+    do begin
+      keys[2] = key_in(bank, bucket, all_banks);
+    end while (keys[2] == keys[0]);
+    order_phase("with evictions", keys, '{4, 3, 1}, 250);
+    age_limit();
+  endtask
+
+  // Stream 0 stuck behind a bank whose evictions cannot leave while the
+  // adapter holds its credits, and stream 1 free to other banks: stream 1
+  // must stop once a stream 0 update has waited 96 cycles.
+  task automatic age_limit();
+    logic [31:0] stuck [4][3];
+    logic [31:0] free [64];
+    int bank;
+    int other;
+    longint unsigned stuck_since;
+    longint unsigned free_last;
+
+    bank = $urandom_range(banks - 1);
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < 3; k++) begin
+        do begin
+          stuck[j][k] = key_in(bank, 40 * j + 7, all_banks);
+        end while (k > 0 && (stuck[j][k] == stuck[j][0] || stuck[j][k] == stuck[j][k-1]));
+      end
+    end
+    for (int j = 0; j < 64; j++) begin
+      other = (bank + 1 + j % (banks - 1)) % banks;
+      free[j] = key_in(other, 4 * j + 1, all_banks);
+    end
+
+    u_adapter.hold = 1'b1;
+    for (int i = 0; i < 120; i++) begin
+      u_in0.push(stuck[i % 4][(i / 4) % 3], random_grad());
+    end
+    for (int i = 0; i < 1500; i++) begin
+      u_in1.push(free[i % 64], random_grad());
+    end
+    wait_cycles(600);
+    stuck_since = u_scoreboard.last_taken[0];
+    free_last = u_scoreboard.last_taken[1];
+    $display("age limit: stream 0 last taken at cycle %0d, stream 1 at cycle %0d", stuck_since,
+             free_last);
+    if (free_last > stuck_since + 100) begin
+      fail($sformatf("stream 1 taken %0d cycles after stream 0 stopped", free_last - stuck_since));
+    end else if (free_last + 100 < stuck_since) begin
+      fail($sformatf("stream 1 stopped %0d cycles before stream 0", stuck_since - free_last));
+    end
+    u_adapter.hold = 1'b0;
+    wait_drained(20);
+  endtask
+
+  // Core reset in the middle of a flush with credits outstanding
+  task automatic test_reset_flush();
+    longint unsigned beats;
+    make_pool(1500);
+    push_each();
+    wait_drained(30);
+
+    u_adapter.return_delay = 40;
+    reg_write(REG_CONTROL, 32'd1);
+    wait_cycles(150);
+    if (u_adapter.owed() == 0) begin
+      fail("no credit outstanding when the core reset comes");
+    end
+    $display("core reset during the flush with %0d credits outstanding", u_adapter.owed());
+    u_adapter.hold = 1'b1;
+    core_reset(20, core_period * 0.37);
+    wait_init();
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the core reset");
+    reg_expect(REG_CREDITS, 32'(u_adapter.available), "CREDITS kept through a core reset");
+    u_adapter.hold = 1'b0;
+    while (u_adapter.owed() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(8);
+    reg_expect(REG_CREDITS, egress_credits, "CREDITS with every credit back");
+
+    // nothing from before the reset may leave
+    flush();
+
+    // A flush that runs out of credits waits for them. With a few rows more
+    // than the credits, every bank finishes its sweep and the last rows wait
+    // in the staging queue.
+    u_adapter.return_delay = 1;
+    pool.delete();
+    for (int j = 0; j < egress_credits + 5; j++) begin
+      pool.push_back(key_in(j % banks, 16 + j, all_banks));
+    end
+    push_each();
+    wait_drained(30);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_write(REG_BANK_ENABLE, 32'h1F);
+    u_adapter.hold = 1'b1;
+    beats = u_adapter.beats;
+    reg_write(REG_CONTROL, 32'd1);
+    wait_cycles(1200);
+    if (u_adapter.beats - beats != egress_credits) begin
+      fail($sformatf("%0d rows sent with credits held, expected %0d", u_adapter.beats - beats,
+                     egress_credits));
+    end
+    reg_expect(REG_STATUS, 32'h7, "STATUS while the flush waits for credits");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS while the flush waits for credits");
+    reg_expect(REG_BANK_ACTIVE, 32'(all_banks), "BANK_ACTIVE while the flush waits for credits");
+    reg_expect(REG_CREDITS, 32'd0, "CREDITS while the adapter holds them");
+    u_adapter.hold = 1'b0;
+    wait_flush_done();
+    reg_expect(REG_STATUS, 32'h5, "STATUS after the flush");
+    reg_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after the flush");
+    reg_expect(REG_BANK_ACTIVE, 32'h1F, "BANK_ACTIVE after the flush");
+    push_each();
+    wait_drained(30);
+    reg_write(REG_BANK_ENABLE, 32'(all_banks));
+    flush();
+    reg_expect(REG_BANK_ACTIVE, 32'(all_banks), "BANK_ACTIVE after the last flush");
+  endtask
+
+  // Each reset alone in the middle of traffic
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic first_error;
+    logic abandoned;
+    logic error;
+
+    make_pool(600);
+    push_pool(4000);
+    u_adapter.return_delay = 6;
+    reg_write(REG_OWNER_SHIFT, 32'd9);
+    wait_cycles(300);
+
+    // core reset; the streams keep offering from the first cycle after it
+    core_reset(25, core_period * 0.37);
+    wait_apb_cycles(10);
+    reg_access(1'b0, REG_STATUS, 32'd0, data, error);
+    if (error || data[0]) begin
+      fail($sformatf("STATUS soon after the core reset: pslverr %b, data %08h", error, data));
+    end
+    reg_expect(REG_OWNER_SHIFT, 32'd0, "OWNER_SHIFT after the core reset");
+    wait_taken(taken() + 1, 2000, "after the core reset");
+    wait_init();
+    reg_write(REG_OWNER_SHIFT, 32'd5);
+    wait_cycles(300);
+
+    // APB reset during a core-side read
+    fork
+      u_apb.transfer(1'b0, REG_OWNER_MAP + 12'd20, 32'd0, 1'b0, data, error, abandoned);
+    join_none
+    u_apb.reset_pulse(6, 3.3, first_data, first_error);
+    if (first_error || first_data != ID_VALUE) begin
+      fail($sformatf("first access after the APB reset: pslverr %b, data %08h", first_error,
+                     first_data));
+    end
+    reg_expect(REG_OWNER_SHIFT, 32'd5, "OWNER_SHIFT after the APB reset");
+    reg_expect(REG_OWNER_MAP + 12'd20, 32'd5, "OWNER_MAP[5] after the APB reset");
+    wait_cycles(200);
+
+    // link reset with every credit outstanding and rows waiting
+    u_adapter.hold = 1'b1;
+    wait_cycles(100);
+    $display("link reset with %0d credits outstanding", u_adapter.owed());
+    u_adapter.link_reset(30, core_period * 0.41);
+    u_adapter.hold = 1'b0;
+    wait_cycles(300);
+    u_adapter.return_delay = 1;
+    wait_drained(20);
+    reg_expect(REG_CREDITS, egress_credits, "CREDITS after the link reset");
+  endtask
+
+  // Single and double errors placed with INJECT in key and lane words
+  task automatic test_errors();
+    logic [31:0] keys [4];
+    logic [31:0] data;
+    int bank;
+    int other_bank;
+    int bucket;
+    int buckets [2];
+    int sram;
+    int bit_index;
+    int index;
+
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+
+    // lane word, corrected
+    bank = $urandom_range(banks - 1);
+    bucket = $urandom_range(255);
+    keys[0] = key_in(bank, bucket, all_banks);
+    sram = 1 + $urandom_range(7);
+    bit_index = $urandom_range(31);
+    update(keys[0]);
+    inject(bank, sram, bit_index);
+    reg_expect(REG_INJECT, {1'b1, 31'(inject_used(bank, sram, bit_index))}, "INJECT armed");
+    update(keys[0]);
+    wait_register(REG_INJECT, inject_used(bank, sram, bit_index), "INJECT after its word was written");
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED before the word is read");
+    update(keys[0]);
+    wait_register(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED after a lane word");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, sram, bucket), "ERR_LOG after a lane word");
+    reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after a lane word");
+    expect_irq(1'b1, "corrected lane word");
+    clear_errors();
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after a write");
+    reg_expect(REG_ERR_LOG, 32'd0, "ERR_LOG after a write");
+    reg_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after clearing");
+    expect_irq(1'b0, "cleared");
+
+    // key word, corrected
+    bank = $urandom_range(banks - 1);
+    bucket = $urandom_range(255);
+    keys[1] = key_in(bank, bucket, all_banks);
+    bit_index = $urandom_range(32);
+    update(keys[1]);
+    inject(bank, 0, bit_index);
+    update(keys[1]);
+    wait_register(REG_INJECT, inject_used(bank, 0, bit_index), "INJECT after a key word");
+    update(keys[1]);
+    wait_register(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED after a key word");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, 0, bucket), "ERR_LOG after a key word");
+    clear_errors();
+
+    // parity bits themselves, then lane bit 33, which is not stored
+    inject(bank, 0, 33);
+    update(keys[1]);
+    wait_register(REG_INJECT, inject_used(bank, 0, 33), "INJECT after a key parity bit");
+    inject(bank, 8, 32);
+    update(keys[1]);
+    wait_register(REG_INJECT, inject_used(bank, 8, 32), "INJECT after a lane parity bit");
+    update(keys[1]);
+    wait_register(REG_ERR_CORRECTED, 32'd2, "ERR_CORRECTED after parity bits");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, 0, bucket), "ERR_LOG after parity bits");
+    clear_errors();
+    inject(bank, 5, 33);
+    update(keys[1]);
+    wait_register(REG_INJECT, inject_used(bank, 5, 33), "INJECT after lane bit 33");
+    update(keys[1]);
+    wait_cycles(100);
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after lane bit 33");
+
+    // a second injection replaces an unused first one
+    inject(bank, 0, 7);
+    inject(bank, 3, 6);
+    update(keys[1]);
+    wait_register(REG_INJECT, inject_used(bank, 3, 6), "INJECT after a replaced injection");
+    update(keys[1]);
+    wait_register(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED after a replaced injection");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, 3, bucket), "ERR_LOG after a replaced injection");
+    clear_errors();
+
+    // two bad words in one block of one SRAM: both rows are lost
+    bank = $urandom_range(banks - 1);
+    bucket = 32 * $urandom_range(7);
+    buckets[0] = bucket + $urandom_range(15);
+    buckets[1] = bucket + 16 + $urandom_range(15);
+    keys[2] = key_in(bank, buckets[0], all_banks);
+    keys[3] = key_in(bank, buckets[1], all_banks);
+    sram = $urandom_range(8);
+    update(keys[2]);
+    update(keys[3]);
+    bit_index = $urandom_range(31);
+    inject(bank, sram, bit_index);
+    update(keys[2]);
+    wait_register(REG_INJECT, inject_used(bank, sram, bit_index), "INJECT after the first word");
+    bit_index = $urandom_range(31);
+    inject(bank, sram, bit_index);
+    update(keys[3]);
+    wait_register(REG_INJECT, inject_used(bank, sram, bit_index), "INJECT after the second word");
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST before the words are read");
+    u_scoreboard.lose(bank, buckets[0]);
+    u_scoreboard.lose(bank, buckets[1]);
+    update(keys[2]);
+    wait_register(REG_ERR_LOST, 32'd2, "ERR_LOST after two bad words");
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after two bad words");
+    reg_expect(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after a lost row");
+    reg_read(REG_ERR_LOG, data);
+    if (data != log_entry(1'b1, bank, sram, buckets[0])
+        && data != log_entry(1'b1, bank, sram, buckets[1])) begin
+      fail($sformatf("ERR_LOG after lost rows reads %08h", data));
+    end
+    expect_irq(1'b1, "lost row");
+    update(keys[3]);
+    update(key_in(bank, bucket + 1 + $urandom_range(30), all_banks));
+    update(keys[2]);
+    wait_cycles(100);
+    reg_expect(REG_ERR_LOST, 32'd2, "ERR_LOST after the block was rebuilt");
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after the block was rebuilt");
+    clear_errors();
+
+    // one bad word in each of two SRAMs of one block: both corrected by one recovery
+    bank = $urandom_range(banks - 1);
+    bucket = 32 * $urandom_range(7);
+    buckets[0] = bucket + $urandom_range(15);
+    buckets[1] = bucket + 16 + $urandom_range(15);
+    keys[0] = key_in(bank, buckets[0], all_banks);
+    keys[1] = key_in(bank, buckets[1], all_banks);
+    update(keys[0]);
+    update(keys[1]);
+    bit_index = $urandom_range(32);
+    inject(bank, 0, bit_index);
+    update(keys[0]);
+    wait_register(REG_INJECT, inject_used(bank, 0, bit_index), "INJECT in a key word");
+    sram = 1 + $urandom_range(7);
+    inject(bank, sram, 31);
+    update(keys[1]);
+    wait_register(REG_INJECT, inject_used(bank, sram, 31), "INJECT in a lane word");
+    update(keys[0]);
+    wait_register(REG_ERR_CORRECTED, 32'd2, "ERR_CORRECTED after two SRAMs with one bad word");
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST after two SRAMs with one bad word");
+    update(keys[1]);
+    clear_errors();
+
+    // in one block, one bad key word and two bad lane words: one corrected, two rows lost
+    bucket = 32 * $urandom_range(7);
+    buckets[0] = bucket + $urandom_range(9);
+    buckets[1] = bucket + 10 + $urandom_range(9);
+    index = bucket + 20 + $urandom_range(11);
+    keys[0] = key_in(bank, buckets[0], all_banks);
+    keys[1] = key_in(bank, buckets[1], all_banks);
+    keys[2] = key_in(bank, index, all_banks);
+    update(keys[0]);
+    update(keys[1]);
+    update(keys[2]);
+    inject(bank, 0, 3);
+    update(keys[0]);
+    wait_register(REG_INJECT, inject_used(bank, 0, 3), "INJECT in a key word");
+    inject(bank, 6, 12);
+    update(keys[1]);
+    wait_register(REG_INJECT, inject_used(bank, 6, 12), "INJECT in the first lane word");
+    inject(bank, 6, 13);
+    update(keys[2]);
+    wait_register(REG_INJECT, inject_used(bank, 6, 13), "INJECT in the second lane word");
+    u_scoreboard.lose(bank, buckets[1]);
+    u_scoreboard.lose(bank, index);
+    update(keys[0]);
+    wait_register(REG_ERR_LOST, 32'd2, "ERR_LOST after a mixed block");
+    reg_expect(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED after a mixed block");
+    reg_expect(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS after a mixed block");
+    update(keys[1]);
+    update(keys[2]);
+    clear_errors();
+
+    // bad words in rows that a flush drains
+    make_pool(400);
+    push_each();
+    wait_drained(30);
+    bank = bank_of(pool[0], all_banks);
+    index = 1;
+    while (bank_of(pool[index], all_banks) == bank || bucket_of(pool[index]) == bucket_of(pool[0])) begin
+      index++;
+    end
+    other_bank = bank_of(pool[index], all_banks);
+    sram = 1 + $urandom_range(7);
+    bit_index = $urandom_range(31);
+    inject(bank, sram, bit_index);
+    update(pool[0]);
+    wait_register(REG_INJECT, inject_used(bank, sram, bit_index), "INJECT in a lane word");
+    bit_index = $urandom_range(32);
+    inject(other_bank, 0, bit_index);
+    update(pool[index]);
+    wait_register(REG_INJECT, inject_used(other_bank, 0, bit_index), "INJECT in a key word");
+    flush();
+    reg_expect(REG_ERR_CORRECTED, 32'd2, "ERR_CORRECTED after the flush");
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST after the flush");
+    reg_read(REG_ERR_LOG, data);
+    if (data != log_entry(1'b0, bank, sram, bucket_of(pool[0]))
+        && data != log_entry(1'b0, other_bank, 0, bucket_of(pool[index]))) begin
+      fail($sformatf("ERR_LOG after the flush reads %08h", data));
+    end
+    clear_errors();
+  endtask
+
+  // Register map, access types and errors, interrupts, owner map in eg_pkg,
+  // and core-side accesses against a core reset
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic error;
+    logic abandoned;
+    logic [11:0] unmapped [8];
+    logic [2:0] map [64];
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CONFIG, 32'(banks) | 32'(egress_credits) << 8, "CONFIG");
+    reg_expect(REG_CONTROL, 32'd0, "CONTROL");
+    reg_expect(REG_STATUS, 32'h1, "STATUS");
+    reg_expect(REG_BANK_ENABLE, 32'(all_banks), "BANK_ENABLE");
+    reg_expect(REG_BANK_ACTIVE, 32'(all_banks), "BANK_ACTIVE");
+    reg_expect(REG_OWNER_SHIFT, 32'd0, "OWNER_SHIFT");
+    reg_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS");
+    reg_expect(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED");
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST");
+    reg_expect(REG_ERR_LOG, 32'd0, "ERR_LOG");
+    reg_expect(REG_INJECT, 32'd0, "INJECT");
+    reg_expect(REG_CREDITS, egress_credits, "CREDITS");
+    for (int i = 0; i < 64; i++) begin
+      reg_expect(REG_OWNER_MAP + 12'(4 * i), 32'(i & 7), $sformatf("OWNER_MAP[%0d]", i));
+    end
+    if (apb_irq !== 1'b0) begin
+      fail("apb_irq high after reset");
+    end
+
+    // read-only and unmapped
+    reg_expect_error(1'b1, REG_ID, 32'h0, "ID");
+    reg_expect_error(1'b1, REG_CONFIG, 32'hFFFF_FFFF, "CONFIG");
+    reg_expect_error(1'b1, REG_STATUS, 32'h6, "STATUS");
+    reg_expect_error(1'b1, REG_BANK_ACTIVE, 32'h1, "BANK_ACTIVE");
+    reg_expect_error(1'b1, REG_CREDITS, 32'h3, "CREDITS");
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_CONFIG, 32'(banks) | 32'(egress_credits) << 8, "CONFIG after a write");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a write");
+    reg_expect(REG_BANK_ACTIVE, 32'(all_banks), "BANK_ACTIVE after a write");
+    reg_expect(REG_CREDITS, egress_credits, "CREDITS after a write");
+    unmapped = '{12'h038, 12'h03C, 12'h040, 12'h0FC, 12'h200, 12'h204, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_expect_error(1'b0, unmapped[i], 32'h0, "unmapped");
+      reg_expect_error(1'b1, unmapped[i], 32'hFFFF_FFFF, "unmapped");
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID after unmapped writes");
+    reg_expect(REG_OWNER_MAP + 12'd252, 32'd7, "OWNER_MAP[63] after unmapped writes");
+
+    // byte address bits 1:0 are ignored
+    reg_expect(12'h003, ID_VALUE, "ID at 0x003");
+    reg_expect(REG_OWNER_MAP + 12'd11, 32'd2, "OWNER_MAP[2] at 0x10B");
+
+    // writable bits
+    reg_write(REG_OWNER_SHIFT, 32'hFFFF_FFFF);
+    reg_expect(REG_OWNER_SHIFT, 32'h1F, "OWNER_SHIFT");
+    reg_write(REG_OWNER_SHIFT, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_OWNER_MAP + 12'd36, 32'hFFFF_FFFF);
+    reg_expect(REG_OWNER_MAP + 12'd36, 32'h7, "OWNER_MAP[9]");
+    reg_write(REG_OWNER_MAP + 12'd36, 32'h1);
+    reg_write(REG_BANK_ENABLE, 32'hFFFF_FF5A);
+    reg_expect(REG_BANK_ENABLE, 32'h5A & 32'(all_banks), "BANK_ENABLE");
+    reg_write(REG_BANK_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_BANK_ENABLE, 32'(all_banks), "BANK_ENABLE");
+    reg_write(REG_INJECT, 32'h0508_0021);
+    reg_expect(REG_INJECT, 32'h0508_0021, "INJECT");
+    reg_write(REG_INJECT, 32'h0);
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones");
+    reg_write(REG_ERR_CORRECTED, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_LOST, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_LOG, 32'hFFFF_FFFF);
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after a write");
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST after a write");
+    reg_expect(REG_ERR_LOG, 32'd0, "ERR_LOG after a write");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after writing CONTROL with zero");
+
+    // interrupt enable and clear
+    flush();
+    reg_expect(REG_STATUS, 32'h5, "STATUS after a flush");
+    reg_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after a flush");
+    expect_irq(1'b0, "flush done, not enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    expect_irq(1'b1, "flush done, enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    expect_irq(1'b0, "other bits enabled");
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    reg_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after clearing other bits");
+    expect_irq(1'b1, "other bits cleared");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+    expect_irq(1'b0, "cleared");
+
+    // owner map and shift in eg_pkg; a pool larger than the buckets keeps rows leaving
+    for (int i = 0; i < 64; i++) begin
+      map[i] = 3'($urandom);
+      reg_write(REG_OWNER_MAP + 12'(4 * i), 32'(map[i]));
+    end
+    for (int i = 0; i < 64; i += 9) begin
+      reg_expect(REG_OWNER_MAP + 12'(4 * i), 32'(map[i]), $sformatf("OWNER_MAP[%0d]", i));
+    end
+    make_pool(3000);
+    for (int phase = 0; phase < 4; phase++) begin
+      reg_write(REG_OWNER_SHIFT, phase == 0 ? 32'd0 : phase == 1 ? 32'd6 : phase == 2 ? 32'd28 : 32'd31);
+      push_pool(400);
+      wait_cycles(150);
+      for (int i = 0; i < 4; i++) begin
+        reg_write(REG_OWNER_MAP + 12'(4 * $urandom_range(63)), $urandom_range(7));
+      end
+      wait_drained(20);
+    end
+    flush();
+
+    // core-side registers while the core is in reset
+    reg_write(REG_OWNER_SHIFT, 32'd3);
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    reg_expect_error(1'b0, REG_STATUS, 32'h0, "STATUS in core reset");
+    reg_expect_error(1'b1, REG_OWNER_SHIFT, 32'h11, "OWNER_SHIFT in core reset");
+    reg_expect_error(1'b1, REG_CONTROL, 32'h1, "CONTROL in core reset");
+    reg_expect(REG_ID, ID_VALUE, "ID in core reset");
+    reg_expect(REG_CONFIG, 32'(banks) | 32'(egress_credits) << 8, "CONFIG in core reset");
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b1;
+    wait_init();
+    reg_expect(REG_OWNER_SHIFT, 32'd0, "OWNER_SHIFT after the core reset");
+    reg_expect(REG_OWNER_MAP + 12'd8, 32'd2, "OWNER_MAP[2] after the core reset");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the core reset");
+
+    // a core-side write in flight when the core enters reset
+    fork
+      u_apb.transfer(1'b1, REG_OWNER_SHIFT, 32'h11, 1'b0, rdata, error, abandoned);
+    join_none
+    @(posedge apb_psel);
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b0;
+    wait_cycles(6);
+    wait (!u_apb.busy);
+    if (!error || abandoned) begin
+      fail("a core-side write in flight at a core reset ended without pslverr");
+    end
+    wait_cycles(20);
+    @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b1;
+    wait_init();
+    reg_expect(REG_OWNER_SHIFT, 32'd0, "OWNER_SHIFT after a write cut by the core reset");
+    push_pool(300);
+  endtask
+
+  // Every bucket of every bank full, so every bank sweeps rows at once
+  task automatic test_flush();
+    logic [31:0] keys [MAX_BANKS * BUCKETS];
+    logic filled [MAX_BANKS * BUCKETS];
+    logic [31:0] key;
+    logic [31:0] rows_before;
+    int slot;
+    int missing;
+
+    foreach (filled[i]) begin
+      filled[i] = 1'b0;
+      keys[i] = 32'd0;
+    end
+    missing = banks * BUCKETS;
+    for (int tries = 0; tries < 400000 && missing > 0; tries++) begin
+      key = $urandom;
+      slot = bank_of(key, all_banks) * BUCKETS + bucket_of(key);
+      if (!filled[slot]) begin
+        filled[slot] = 1'b1;
+        keys[slot] = key;
+        missing--;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%0d buckets without a key", missing));
+    end
+    pool.delete();
+    for (int i = 0; i < banks * BUCKETS; i++) begin
+      pool.push_back(keys[i]);
+    end
+    pool.shuffle();
+    push_each();
+    wait_drained(30);
+    if (u_scoreboard.held() != banks * BUCKETS) begin
+      fail($sformatf("%0d rows held before the flush", u_scoreboard.held()));
+    end
+
+    reg_write(REG_IRQ_ENABLE, 32'h4);
+    rows_before = 32'(u_scoreboard.rows);
+    reg_write(REG_CONTROL, 32'd1);
+    reg_write(REG_CONTROL, 32'd1);
+    wait_flush_done();
+    $display("flush of a full engine sent %0d rows", u_scoreboard.rows - 64'(rows_before));
+    if (u_scoreboard.rows - 64'(rows_before) != banks * BUCKETS) begin
+      fail("flush of a full engine did not send every row");
+    end
+    reg_expect(REG_STATUS, 32'h5, "STATUS after the flush");
+    reg_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after the flush");
+    expect_irq(1'b1, "flush done");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    expect_irq(1'b0, "flush done cleared");
+
+    // right after, a second flush sends nothing
+    rows_before = 32'(u_scoreboard.rows);
+    flush();
+    if (u_scoreboard.rows != 64'(rows_before)) begin
+      fail("a second flush sent rows");
+    end
+    reg_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after the second flush");
+  endtask
+
+endmodule
