@@ -1,0 +1,242 @@
+Floorplan
+=========
+
+The engine is laid out at two levels. The bank ``ere_bank`` is placed and
+routed once as a hard block with its nine SRAMs, and the top ``ere`` places
+eight copies of it in two rows around a horizontal spine that holds all of
+the top's own logic. Data enters at the west end of the spine, is broadcast
+along it to every bank, and leaves at the east end.
+
+The physical flow starts from the synthesized netlist of each level and runs
+four Tcl stages in ``openroad``, each of which saves a database:
+
+=====  =============  ===========================================================
+Stage  Database       Work
+=====  =============  ===========================================================
+1      1_floorplan    outline from the measured cell area, macros, pins, rows, taps
+2      2_scan         flops swapped to their scan twins, clock gates on ``scan_en``
+3      3_pdn          power grid
+4      4_place        global placement, scan stitching, repair, legalization
+=====  =============  ===========================================================
+
+The stages are shared by both levels, and ``flow/ere_bank/`` and ``flow/ere/``
+hold what differs: outline, macro and pin placement, grid and placement
+settings. ``make place-bank`` and ``make place-top`` run them, and
+``make check-floorplan`` holds the placed databases to the targets below.
+
+Bank
+----
+
+Outline
+~~~~~~~
+
+The bank's area comes from its synthesized netlist. Scan adds the difference
+between each flop and its ``SDFHx`` twin, and we allow 12% more for the clock
+tree, hold buffers and repair, which is the middle of what such blocks grew
+on ASAP7. At 54% utilization (cells and taps over the core less the SRAMs)
+the first synthesis gives:
+
+================================  ===============
+Figure                            Value
+================================  ===============
+Cells, synthesized                44,880
+Cell area, synthesized            5,718 um2
+Flops                             6,597
+Area added by scan                481 um2
+Expected final cell area          6,942 um2
+Core area less SRAMs at 54%       12,856 um2
+Nine SRAMs                        3,376 um2
+Core area                         16,232 um2
+================================  ===============
+
+The nine SRAMs stand in one row along the south edge of the core. With a 5 um
+pin channel for each facing pair and one for the key SRAM, the row needs
+107.1 um. The height then follows from the area, and the top's outline from
+four columns of banks with 11.52 um channels around a 60.5 um spine. A bank of
+107.1 um would give the top a ratio of only 1.26, because the cell area came
+out more than a quarter above the 5,450 um2 of the plan, so the width is
+raised on the 1.728 um grid until the top reaches 1.6:1. The result is a bank
+of 124.416 x 131.760 um, whose core leaves 0.54 um at the north and south
+edges so that the outer rails stay inside the die. The extra width goes into
+the SRAM channels, which are 8.78 um wide.
+
+The width is kept on a 1.728 um grid, a common multiple of the placement site
+and of the M3, M5 and M7 track pitches, so that a bank placed on that grid at
+the top keeps its pins on the top's tracks. The height is kept on a 2.16 um
+grid.
+
+SRAM row
+~~~~~~~~
+
+From west to east the SRAMs are lanes 0 to 3, the key SRAM and lanes 4 to 7.
+They form facing pairs: the western SRAM of a pair is mirrored (``MY``) with
+its pins east, the eastern one is ``R0`` with its pins west, and the pair
+shares a channel. The key SRAM is ``R0`` with a channel of its own on its
+west side. Backs of neighbouring pairs abut.
+
+=========  ===========  ===========
+Position   SRAM         Orientation
+=========  ===========  ===========
+1          lane 0       MY
+2          lane 1       R0
+3          lane 2       MY
+4          lane 3       R0
+5          key          R0
+6          lane 4       MY
+7          lane 5       R0
+8          lane 6       MY
+9          lane 7       R0
+=========  ===========  ===========
+
+Each channel carries the SRAM pins' wiring on M3 and M5 and keeps room for
+the hold buffers that the SRAM inputs will need after the clock tree (about
+five an input). A soft placement blockage over each channel keeps logic out
+of it during global placement; legalization and later repair may still use
+it. Rows in the channels are 8.2 um long and get a tap at each end. Rows are
+cut 0.3 um beside and 1.08 um above the SRAMs.
+
+The lanes, the input FIFO and the eviction buffer are not fenced. The placer
+puts the FIFO and the eviction buffer along the north edge with the pins, and
+the two lanes of each pair one above the other over the pair's channel. The
+check-bit logic and the bank's own control sit over the key SRAM.
+
+Pins
+~~~~
+
+Every signal pin lies on the north edge on M5, which faces the spine at the
+top, two tracks apart. Lane ``i``'s gradient bits of both update buses and its
+sum bits of the eviction bus sit over its SRAM. Keys, buckets, valids,
+control, clock, reset and scan sit over the key SRAM. The groups are spread
+along the edge so that none overlaps.
+
+Power grid
+~~~~~~~~~~
+
+=======  ===========  ==========  ============================================
+Layer    Width        Pitch       Use
+=======  ===========  ==========  ============================================
+M1, M2   0.018 um     0.54 um     rails
+M5       0.12 um      4.32 um     straps; every SRAM channel gets a pair
+M5       0.12 um      2.16 um     straps across each SRAM's M4 supply pins
+M6       0.288 um     5.4 um      straps, also the supply pins for the top
+=======  ===========  ==========  ============================================
+
+The bank routes signals on M2 to M6 and keeps M7 and above for the top.
+
+Scan
+~~~~
+
+Every flop is swapped to the ``SDFHx`` scan flop of its drive and flavour,
+which has the same footprint plus ``SE`` and ``SI`` and, like the
+``DFFHQN`` flops that synthesis maps to, only ``QN``. The chains therefore
+invert. Every clock gate's ``SE`` is on ``scan_en``. After global placement
+the flops are stitched into four chains of equal length: the bank is cut into
+four vertical strips with the same number of flops, and each chain runs down
+the west half of its strip and back up the east half, so that it starts and
+ends near ``scan_in`` and ``scan_out`` on the north edge. ``scan_out`` is tied
+low in the RTL and takes the chain's last ``QN`` when it is stitched.
+
+Abstract
+~~~~~~~~
+
+Until the routed bank exists, the top reads an abstract of the placed one
+from ``build/ere_bank/views/`` (``make abstract-bank``). The LEF comes from
+``write_abstract_lef -bloat_occupied_layers``, so M1 to M6 are blocked over
+the whole bank and only the pins and the M6 supply pins are open. The timing
+models for SS, TT and FF are each written in a session with that corner alone,
+since with several corners loaded every model gets the slow clock-to-output.
+They are written from a copy of the bank's SDC without ``set_driving_cell``,
+which ``write_timing_model`` would otherwise count into every arc.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The spine's height comes from the tracks that the buses need where they pass
+the 25 x 25 um keep-out. From the netlist we count the broadcast nets once
+(both update buses and their order bit), each bit of the eviction bus once,
+and each bank's valids, grant, row pulse and credit once a bank, 677
+signals in all. They run on M4 and M6, which give 36.5 tracks per um of
+height, and we plan to fill 55% of them, so each band beside the keep-out is
+16.9 um and the spine is 25 + 2 x 16.9 um, rounded up to 60.48 um.
+
+================================  ===================
+Figure                            Value
+================================  ===================
+Bank                              124.416 x 131.760 um
+Channel between banks             11.52 um
+Spine                             60.48 um
+Width                             4 x 124.416 + 3 x 11.52 = 532.224 um
+Height                            2 x 131.760 + 60.48 = 324.000 um
+Ratio                             1.64
+================================  ===================
+
+The channel is the widest multiple of 0.576 um below 12 um, so that every
+bank stays on the M5 and M7 track grids and the width stays on the site grid.
+The channels hold no rows, since rows under 14 um would get no tap, and carry
+the south pins' wiring to the spine. The top's own logic fills about 11% of
+the spine.
+
+Banks and keep-out
+~~~~~~~~~~~~~~~~~~
+
+Banks ``gen_bank[0]`` to ``[3]`` form the south row from west to east in
+``R0``, with their pins north, and ``gen_bank[4]`` to ``[7]`` form the north
+row in the same columns, mirrored (``MX``) so that their pins face south.
+Bank ``b`` and bank ``b + 4`` share a column, so both rows tap the buses at
+the same places.
+
+The keep-out for the process and thermal monitor is centred on the
+horizontal midline at 40% of the width, inside the spine under the second
+column. It has a placement blockage and routing blockages on M1 to M7, and
+the spine's rows end at its edges. The M8 and M9 straps pass over it.
+
+Pins
+~~~~
+
+=====================================  ======  ============================
+Pins                                   Edge    Place
+=====================================  ======  ============================
+``in0_*``, ``in1_*``                   west    centred on the spine, M4
+``eg_*``, with ``eg_rst_n``            east    centred on the spine, M4
+APB, clocks, ``core_rst_n``, scan      south   centre channel, M5, then M7
+chains of banks in columns 0 and 1     south   western channel, M5
+chains of banks in columns 2 and 3     south   eastern channel, M5
+=====================================  ======  ============================
+
+The centre channel takes ``scan_en`` and the top's own chains 0 to 3 with the
+APB port, the two clocks and ``core_rst_n``. Pins are two tracks apart and in
+bus order.
+
+Power grid
+~~~~~~~~~~
+
+=======  ==========  ================  =====================================
+Layer    Width       Pitch a net       Use
+=======  ==========  ================  =====================================
+M1, M2   0.018 um    0.54 um           rails in the spine
+M8       1.6 um      10.8 um           over the banks only
+M9       1.6 um      12.5 um           over the whole die, supply pins
+=======  ==========  ================  =====================================
+
+The rails reach M9 through via stacks. An M8 strap over a rail would stand in
+the way of those stacks, so M8 lies only over the banks, where it sits in the
+gaps between the banks' M6 strap pairs, mirrored for the north row. Each
+bank's M6 supply pins reach M9 through stacks at every crossing. The via
+arrays from M6 up use a cut pitch of 0.114 um, since pdngen's own spacing
+breaks the deck's rules on V6 and V8.
+
+The top is fed from bumps, one for each rail every 50 um. An M9 strap of
+each rail lies every 12.5 um, so every fourth strap of a rail carries a bump.
+
+Scan
+~~~~
+
+The top has four chains of its own: chains 0 to 2 on ``core_clk`` and chain 3
+on ``apb_clk``, so none crosses a clock domain. The six flops of the three
+reset synchronizers stay out of the chains. The two flops of a level
+synchronizer are stitched one after the other, so that the first stage
+feeds nothing but the second and no chain ends on a first stage. Chains 4 to
+35 pass straight through to the banks' own chains.

@@ -1,0 +1,139 @@
+# Physical flow from the synthesized netlist through placement, both levels
+
+FLOW_THREADS := 8
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+NLDM = $(ASAP7)/lib/NLDM
+
+# Flavours in the order of the level's synthesis set-up, then SLVT for timing
+# repair. The first gives flops, taps and ties.
+flow_flavours = $(patsubst %VT,%,$(call flow_vt,$(1)) $(filter-out $(call flow_vt,$(1)),SLVT))
+flow_vt = $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/$(1)/config.mk)
+flow_libs = $(foreach vt,$(call flow_flavours,$(1)),$(addprefix $(NLDM)/asap7sc7p5t_, \
+  AO_$(vt)VT_$(2)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz OA_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz SEQ_$(vt)VT_$(2)_nldm_220123.lib))
+
+BANK_PNR := build/ere_bank/pnr
+TOP_PNR := build/ere/pnr
+BANK_VIEWS := build/ere_bank/views
+
+# Stage settings of a level: $(1) level, $(2) netlist, $(3) macro LEFs, $(4) slow and $(5) fast macro views
+flow_settings = FLOW_THREADS=$(FLOW_THREADS) DESIGN=$(1) LEVEL_DIR=flow/$(1) \
+  RESULTS_DIR=build/$(1)/pnr REPORTS_DIR=build/$(1)/pnr/reports NETLIST=$(2) \
+  SDC_FILE=constraints/$(1)_func.sdc DONT_USE_FILE=$(CELLS_DIR)/dont_use.txt \
+  TECH_LEF=$(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  CELL_LEFS="$(foreach vt,$(call flow_flavours,$(1)),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+  MACRO_LEFS="$(3)" SLOW_LIBS="$(call flow_libs,$(1),SS) $(4)" FAST_LIBS="$(call flow_libs,$(1),FF) $(5)" \
+  TAP_CELL=TAPCELL_ASAP7_75t_$(firstword $(call flow_flavours,$(1))) PRIMARY_FLAVOUR=$(firstword $(call flow_flavours,$(1)))
+BANK_SETTINGS = $(call flow_settings,ere_bank,$(BANK_NETLIST),$(ASAP7)/lef/fakeram7_256x34.lef,$(NLDM)/fakeram7_256x34.lib,$(NLDM)/fakeram7_256x34.lib)
+TOP_SETTINGS = $(call flow_settings,ere,$(TOP_NETLIST),$(BANK_VIEWS)/ere_bank.lef,$(BANK_VIEWS)/ere_bank_slow.lib,$(BANK_VIEWS)/ere_bank_fast.lib)
+
+# One stage: $(1) level folder, $(2) settings, $(3) script, $(4) log name
+define run_stage
+@mkdir -p $(1)/logs
+@echo "$(3) -> $(1)/logs/$(4).log"
+@set -o pipefail; env $(2) openroad -exit -no_init -threads $(FLOW_THREADS) $(3) 2>&1 | tee $(1)/logs/$(4).log > /dev/null \
+  || { tail -20 $(1)/logs/$(4).log; exit 1; }
+@grep -E '^(synthesized|bank|top|floorplan|scan|placed|worst slack|tns|saved)' $(1)/logs/$(4).log || true
+endef
+
+FLOW_COMMON := flow/scripts/common.tcl
+BANK_SDC := constraints/ere_bank_func.sdc constraints/ere_common.sdc
+TOP_SDC := constraints/ere_func.sdc constraints/ere_common.sdc constraints/ere_crossings.sdc constraints/ere_chains.sdc
+
+.PHONY: place-bank place-top floorplan-bank scan-bank pdn-bank floorplan-top scan-top pdn-top \
+  abstract-bank report-bank report-top check-floorplan check-floorplan-bank check-floorplan-top \
+  test-check-floorplan
+
+floorplan-bank: $(BANK_PNR)/1_floorplan.odb
+scan-bank: $(BANK_PNR)/2_scan.odb
+pdn-bank: $(BANK_PNR)/3_pdn.odb
+place-bank: $(BANK_PNR)/4_place.odb
+floorplan-top: $(TOP_PNR)/1_floorplan.odb
+scan-top: $(TOP_PNR)/2_scan.odb
+pdn-top: $(TOP_PNR)/3_pdn.odb
+place-top: $(TOP_PNR)/4_place.odb
+
+# Content stamps: each holds the hash of its stage's scripts and settings and
+# of the stamp before it, so a stage reruns only when one of those changes.
+# A missing input stops the rule before its stamp is rewritten.
+$(BANK_PNR)/1_floorplan.sha256: content-stamp-force | synth-bank cells
+	@ls $(BANK_NETLIST) $(CELLS_DIR)/dont_use.txt > /dev/null
+	$(call content_stamp,$(FLOW_COMMON) flow/scripts/floorplan.tcl flow/ere_bank/floorplan.tcl $(BANK_NETLIST) $(BANK_SDC) $(CELLS_DIR)/dont_use.txt,$(BANK_SETTINGS))
+$(TOP_PNR)/1_floorplan.sha256: content-stamp-force | synth-top abstract-bank
+	@ls $(TOP_NETLIST) $(BANK_VIEWS)/ere_bank.lef $(BANK_VIEWS)/ere_bank_slow.lib $(BANK_VIEWS)/ere_bank_fast.lib > /dev/null
+	$(call content_stamp,$(FLOW_COMMON) flow/scripts/floorplan.tcl flow/ere/floorplan.tcl $(TOP_NETLIST) $(TOP_SDC) $(CELLS_DIR)/dont_use.txt \
+	  $(BANK_VIEWS)/ere_bank.lef $(BANK_VIEWS)/ere_bank_slow.lib $(BANK_VIEWS)/ere_bank_fast.lib,$(TOP_SETTINGS))
+
+define later_stamps
+build/$(1)/pnr/2_scan.sha256: build/$(1)/pnr/1_floorplan.sha256 content-stamp-force
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/scan.tcl,)
+build/$(1)/pnr/3_pdn.sha256: build/$(1)/pnr/2_scan.sha256 content-stamp-force
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/pdn.tcl flow/$(1)/pdn.tcl,)
+build/$(1)/pnr/4_place.sha256: build/$(1)/pnr/3_pdn.sha256 content-stamp-force
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/place.tcl flow/$(1)/place.tcl,)
+endef
+$(eval $(call later_stamps,ere_bank))
+$(eval $(call later_stamps,ere))
+
+# Stages. Each reads the database before it, which its stamp already covers.
+$(BANK_PNR)/1_floorplan.odb: $(BANK_PNR)/1_floorplan.sha256
+	$(call run_stage,$(BANK_PNR),$(BANK_SETTINGS),flow/scripts/floorplan.tcl,1_floorplan)
+$(BANK_PNR)/2_scan.odb: $(BANK_PNR)/2_scan.sha256 | $(BANK_PNR)/1_floorplan.odb
+	$(call run_stage,$(BANK_PNR),$(BANK_SETTINGS),flow/scripts/scan.tcl,2_scan)
+$(BANK_PNR)/3_pdn.odb: $(BANK_PNR)/3_pdn.sha256 | $(BANK_PNR)/2_scan.odb
+	$(call run_stage,$(BANK_PNR),$(BANK_SETTINGS),flow/scripts/pdn.tcl,3_pdn)
+$(BANK_PNR)/4_place.odb: $(BANK_PNR)/4_place.sha256 | $(BANK_PNR)/3_pdn.odb
+	$(call run_stage,$(BANK_PNR),$(BANK_SETTINGS),flow/scripts/place.tcl,4_place)
+
+$(TOP_PNR)/1_floorplan.odb: $(TOP_PNR)/1_floorplan.sha256
+	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/floorplan.tcl,1_floorplan)
+$(TOP_PNR)/2_scan.odb: $(TOP_PNR)/2_scan.sha256 | $(TOP_PNR)/1_floorplan.odb
+	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/scan.tcl,2_scan)
+$(TOP_PNR)/3_pdn.odb: $(TOP_PNR)/3_pdn.sha256 | $(TOP_PNR)/2_scan.odb
+	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/pdn.tcl,3_pdn)
+$(TOP_PNR)/4_place.odb: $(TOP_PNR)/4_place.sha256 | $(TOP_PNR)/3_pdn.odb
+	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/place.tcl,4_place)
+
+# Bank abstract for the top: LEF, and a timing model of the placed bank for
+# each corner, each in a session of its own. The models are written from the
+# SDC without set_driving_cell, which write_timing_model would count into
+# every arc. The typical model serves the top's sign-off.
+BANK_VIEW_FILES := $(addprefix $(BANK_VIEWS)/ere_bank,.lef _slow.lib _typical.lib _fast.lib)
+abstract-bank: $(BANK_VIEW_FILES)
+
+$(BANK_VIEWS)/abstract.sha256: $(BANK_PNR)/4_place.sha256 content-stamp-force
+	$(call content_stamp,$< flow/scripts/abstract.tcl $(BANK_SDC),)
+
+$(BANK_VIEW_FILES) &: $(BANK_VIEWS)/abstract.sha256 | $(BANK_PNR)/4_place.odb
+	@mkdir -p $(BANK_VIEWS)/sdc
+	sed '/set_driving_cell/d' constraints/ere_common.sdc > $(BANK_VIEWS)/sdc/ere_common.sdc
+	cp constraints/ere_bank_func.sdc $(BANK_VIEWS)/sdc/
+	$(foreach corner,slow typical fast,$(call run_stage,$(BANK_PNR),$(BANK_SETTINGS) \
+	  TYPICAL_LIBS="$(call flow_libs,ere_bank,TT) $(NLDM)/fakeram7_256x34.lib" \
+	  SDC_FILE=$(BANK_VIEWS)/sdc/ere_bank_func.sdc VIEWS_DIR=$(BANK_VIEWS) VIEW_CORNER=$(corner),flow/scripts/abstract.tcl,abstract_$(corner)))
+
+# Reports of the placed database: timing at the slow corner, congestion, pictures
+report-bank: $(BANK_PNR)/4_place.odb
+	$(call run_stage,$(BANK_PNR),$(BANK_SETTINGS) REPORT_DB=$<,flow/scripts/report.tcl,report)
+	$(call run_stage,$(BANK_PNR),$(BANK_SETTINGS) IMAGE_DB=$< QT_QPA_PLATFORM=offscreen,flow/scripts/image.tcl,image)
+report-top: $(TOP_PNR)/4_place.odb
+	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS) REPORT_DB=$<,flow/scripts/report.tcl,report)
+	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS) IMAGE_DB=$< QT_QPA_PLATFORM=offscreen,flow/scripts/image.tcl,image)
+
+# Floorplan and scan targets held against the placed databases
+check-floorplan: check-floorplan-bank check-floorplan-top
+check-floorplan-bank: $(BANK_PNR)/4_place.odb
+	CHECK_LEVEL=ere_bank openroad -exit -no_init flow/check_floorplan.tcl
+check-floorplan-top: $(TOP_PNR)/4_place.odb
+	CHECK_LEVEL=ere openroad -exit -no_init flow/check_floorplan.tcl
+
+# The check must reject a bank with its key SRAM mirrored and its clock pin
+# moved to the west edge
+test-check-floorplan: $(BANK_PNR)/4_place.odb
+	GOOD_DB=$< BAD_DB=$(BANK_PNR)/bad_floorplan.odb openroad -exit -no_init flow/scripts/bad_floorplan.tcl > $(BANK_PNR)/logs/bad_floorplan.log 2>&1
+	@status=0; CHECK_LEVEL=ere_bank CHECK_DB=$(BANK_PNR)/bad_floorplan.odb openroad -exit -no_init flow/check_floorplan.tcl \
+	  > $(BANK_PNR)/logs/check_bad_floorplan.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL)' $(BANK_PNR)/logs/check_bad_floorplan.log; \
+	  test $$status -ne 0 && grep -q '^FAIL ere_bank: SRAM orientations MY R0 MY R0 MY' $(BANK_PNR)/logs/check_bad_floorplan.log \
+	    && grep -q '^FAIL ere_bank: every signal pin on the north edge core_clk' $(BANK_PNR)/logs/check_bad_floorplan.log
+	@echo "test-check-floorplan: the damaged bank failed as it should"
