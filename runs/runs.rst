@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is a run that decided something, newest last. Slack is setup at SS
+with ideal clocks unless the stage says otherwise; hold, overflow and DRC
+need the clock tree and routing, which no run has reached yet.
+
+==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================
+Level       Stage reached    RTL commit  WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area             Record
+==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================
+ere_bank    synthesis        e7251df     +140.6    0         n/a     n/a       n/a    9,007 um2        first_synthesis
+ere         synthesis        e7251df     +338.4    0         n/a     n/a       n/a    2,681 um2 own    first_synthesis
+ere_bank    placement        e7251df     +28.7     0         n/a     n/a       n/a    124.4 x 131.8    bank_place
+ere         placement (8)    e7251df     -1038.0   -132617   n/a     n/a       n/a    525.3 x 324.0    top_place
+ere         placement (8)    e7251df     +174.9    0         n/a     n/a       n/a    532.2 x 324.0    top_place
+ere_bank    placement        7b36700     +4.6      0         n/a     n/a       n/a    150.3 x 116.6    bank_place
+ere         power grid (6)   7b36700     failed    n/a       n/a     n/a       n/a    475.2 x 291.6    top_place
+==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================
