@@ -28,9 +28,9 @@ and in which commit.
      - Grant and row each cross the spine in one cycle with no column
        register, so every row arrives exactly three cycles after its grant.
        The six-entry staging queue reserves an entry per grant.
-     - Bench run ``flush_full``: every bank full, flushed at once, every row
-       checked against the model.
-     - open
+     - Bench run ``flush``: every bank full, flushed at once, every row checked
+       against the model.
+     - passes, ``signoff --only bench`` at 314d2ea
    * - DR-2
      - high
      - The input FIFO freed an entry only at write-back, a ten-cycle credit
@@ -39,8 +39,9 @@ and in which commit.
      - An entry is freed when its update leaves stage C cleanly (six-cycle
        loop), and the FIFO has eight entries.
      - Bench runs ``bank_rate`` (``bank_updates_per_cycle``), ``workload``
-       (``ingress_updates_per_cycle``) and ``workload6`` (six active banks).
-     - open
+       (``ingress_updates_per_cycle``) and ``six_banks``. ``BANKS`` is 6, so
+       the chosen value and the smallest one are the same run.
+     - passes, ``signoff --only bench`` at 314d2ea
    * - DR-3
      - high
      - A hot row at one update per three cycles read the SRAM before the last
@@ -53,7 +54,7 @@ and in which commit.
      - Bench run ``hot_row``: hot-row traffic, then an error injected into
        another word of the same block, corrected exactly. The bank pipeline
        model checks the check bits in every state.
-     - open
+     - passes, ``signoff --only bench`` at 314d2ea
    * - DR-4
      - high
      - Eviction entries were claimed from issue until the grant returned, and
@@ -61,9 +62,9 @@ and in which commit.
        stopped at its third update after reset.
      - Every outcome that does not evict releases its claim at stage C, and
        the buffer has six entries.
-     - Bench run ``evict_all``: one bank, every update evicts, at one update
-       per two cycles, starting with the first updates after reset.
-     - open
+     - Bench run ``evict``: one bank, every update evicts, at one update per
+       two cycles, starting with the first updates after reset.
+     - passes, ``signoff --only bench`` at 314d2ea
    * - DR-5
      - high
      - With "stream 0 first", a hot key on both streams with its bank out of
@@ -74,7 +75,7 @@ and in which commit.
        bank goes first, and the age limit stops a stream that runs ahead.
      - Bench run ``order``: one key on both streams under back-pressure,
        bit-exact against the model, with a bound on each stream's wait.
-     - open
+     - passes, ``signoff --only bench`` at 314d2ea
    * - DR-6
      - high
      - A core reset alone returned the egress credits to 16 while the
@@ -82,10 +83,10 @@ and in which commit.
        16 adapter entries.
      - The credit count and the ``eg_credit`` register are reset only by the
        link reset ``eg_rst_n``.
-     - Bench run ``core_reset``: core reset in the middle of a flush with
+     - Bench run ``reset_flush``: core reset in the middle of a flush with
        credits outstanding; the adapter model fails on overflow. The egress
        link model checks the credits across resets.
-     - open
+     - passes, ``signoff --only bench`` at 314d2ea
    * - DR-7
      - high
      - With purely synchronous resets, ``inN_ready`` and ``eg_valid`` stayed
@@ -94,10 +95,9 @@ and in which commit.
        still in reset.
      - Each reset port has its own synchronizer, whose output both resets
        the logic and gates the ports of its domain (revised by DR-11).
-     - Bench runs ``core_reset``, ``apb_reset`` and ``link_reset``: each
-       reset alone between clock edges in mid-traffic, and an access in the
-       first cycle after it ends.
-     - open
+     - Bench run ``resets``: each reset alone between clock edges in
+       mid-traffic, and an access in the first cycle after it ends.
+     - passes, ``signoff --only bench`` at 314d2ea
    * - DR-8
      - high
      - The installed ``fakeram7_256x34`` model ORs each write into the old
@@ -105,9 +105,9 @@ and in which commit.
        not clear a valid bit, and a second flush resent rows.
      - The project's own SRAM model overwrites, returns the old word during a
        write and gives X when ``ce_in`` is low, and every simulation uses it.
-     - Bench run ``flush_full`` (a second flush sends nothing) and the
-       four-state Icarus run after reset.
-     - open
+     - Bench run ``flush`` (a second flush sends nothing) and the four-state
+       Icarus run after reset (``tests/xprop``).
+     - passes: ``flush`` at 314d2ea, ``tests/xprop`` at 314d2ea
    * - DR-9
      - high
      - The core-domain scan ports under the 4 ns APB budget in ``func`` had
@@ -117,7 +117,8 @@ and in which commit.
        ``scan_out`` is not observed, with written reasons.
      - ``signoff run --early`` at both levels in CI, and the full timing run
        in both modes.
-     - open
+     - ``--early`` passes on the placed bank and the synthesized top;
+       the full timing run is open
    * - DR-10
      - high
      - The stock adder map places ``HAxp5`` (fractional drive) for every
@@ -126,7 +127,7 @@ and in which commit.
        check runs on both synthesized netlists in CI.
      - Approved-list check in CI, seen to fail on a netlist that holds
        ``HAxp5``.
-     - open
+     - passes, ``make test-cells`` and ``make check-cells`` at c49cfb5
    * - DR-11
      - high
      - A reset synchronizer that asserts asynchronously pulls ``eg_valid``
@@ -137,8 +138,8 @@ and in which commit.
      - Each reset is synchronized on assertion as well as release. That one
        signal resets the logic and gates the ports, and a credit is spent
        exactly when the registered ``eg_valid`` is high.
-     - Bench runs ``core_reset`` and ``link_reset``; the egress link model.
-     - open
+     - Bench runs ``reset_flush`` and ``resets``; the egress link model.
+     - passes, ``signoff --only bench`` at 314d2ea; ``make model``
    * - DR-12
      - high
      - Comparing only the stream heads breaks the order of additions. Row K
@@ -149,7 +150,7 @@ and in which commit.
      - A head waits while any older update for the same bank is queued in
        the other stream, behind its head as well.
      - Bench run ``order`` with this sequence, bit-exact against the model.
-     - open
+     - passes, ``signoff --only bench`` at 314d2ea
    * - DR-13
      - high
      - The bank cannot tell which of two updates arriving in one cycle is
@@ -159,7 +160,7 @@ and in which commit.
      - The broadcast carries ``upd1_first``, and the bank FIFO writes the
        older update first.
      - Bench run ``order`` with this sequence, bit-exact against the model.
-     - open
+     - passes, ``signoff --only bench`` at 314d2ea
    * - DR-14
      - high
      - A parity error found by the flush sweep had no replay: the sweep went
@@ -170,4 +171,4 @@ and in which commit.
        bucket.
      - Bench run ``errors``: an error in a row that a flush drains; the row
        leaves corrected and every row is drained. The bank pipeline model.
-     - open
+     - passes, ``signoff --only bench`` at 314d2ea; ``make model``

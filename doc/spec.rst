@@ -12,7 +12,8 @@ It is built on ASAP7 at 800 MHz (1.25 ns at SS, 0.63 V, 100 C) as two levels.
 The top level ``ere`` hashes, distributes, arbitrates and holds the control
 registers. The bank partition ``ere_bank`` is hardened once and placed
 ``BANKS`` times. Each bank owns 256 buckets in nine 256x34 single-port SRAMs
-(``fakeram7_256x34``), so eight banks hold 2,048 rows in 72 SRAMs.
+(``fakeram7_256x34``). With six banks, the count set by the first synthesis,
+the engine holds 1,536 rows in 54 SRAMs.
 
 What is seen at the ports and registers is given in *Interface of the reduce
 engine*. This page describes how the engine is built.
@@ -414,35 +415,38 @@ gated whole at its clock root.
 Floorplan
 ---------
 
-Data flows west to east. The top is a rectangle of about 1.6:1 with the banks
-in two rows of four and a horizontal spine between the rows that holds all of
-the top's logic: ingress, hash and distributor at the west end, the bus
-repeaters and the OR chain under each bank column, and owner map, arbiter,
-staging queue and egress at the east end. APB and control logic sit near the
-centre, where the south pins come up a channel. South-row banks are placed R0
-with their pins on the north edge; north-row banks are mirrored (MX) so that
-their pins face the spine. Channels between neighbouring banks are at most
-12 um.
+Data flows west to east. The top is a rectangle of about 1.6:1 with the six
+banks in two rows of three and a horizontal spine between the rows that
+holds all of the top's logic: ingress, hash and distributor at the west end,
+the bus repeaters and the OR chain under each bank column, and owner map,
+arbiter, staging queue and egress at the east end. APB and control logic sit
+near the centre, where the south pins come up a channel. South-row banks are
+placed R0 with their pins on the north edge; north-row banks are mirrored
+(MX) so that their pins face the spine. Channels between neighbouring banks
+are 11.52 um (at most 12 um).
 
 A 25 x 25 um keep-out for the die's process and thermal monitor lies on the
 horizontal midline, centred 40% of the width from the west edge, inside the
 spine under the second bank column. It has a placement blockage and routing
-blockages on M1 to M7; the M8 and M9 straps pass over it. About 690 signals
-pass it (two 168-bit update buses and their order bit, the 288-bit eviction bus, per-bank valids,
-grants, row pulses and credits). Bands of about 17 um above and below it give
-M4 and M6 about 1,240 tracks, so the spine is planned at about 60 um.
+blockages on M1 to M7; the M8 and M9 straps pass over it. About 670 signals
+pass it (two 168-bit update buses and their order bit, the 288-bit eviction
+bus, and per-bank valids, grants, row pulses and credits). Bands of about
+16.6 um above and below it on M4 and M6 carry them, so the spine is 58.3 um.
 
-The bank is about 112 x 121 um. Its nine SRAMs (8.93 x 42 um) stand in a row
-along the edge away from the pins, in facing pairs (one mirrored with pins
-east beside one R0 with pins west) that share a channel of about 5 um for pin
-access and hold buffers. The key SRAM is in the middle, and lane i's adder is
-placed above SRAM i. The input FIFO and eviction buffer lie along the pin
-edge. With about 5,450 um2 of cells after the clock tree and repair, 54%
-utilization needs about 10,100 um2 beside 3,376 um2 of SRAM. The top is then
-4 x 112 + 3 x 12 = 484 um wide and 2 x 121 + 60 = 302 um high, a ratio of
-1.60. Utilization is the standard-cell area, taps included and fill excluded,
-over the core area less the SRAMs, on the final database. These sizes are
-redone from the first synthesis.
+The bank's nine SRAMs (8.93 x 42 um) stand in a row along the edge away from
+the pins, in facing pairs (one mirrored with pins east beside one R0 with pins
+west) that share a pin channel, with the key SRAM in the middle. The input
+FIFO and eviction buffer lie along the pin edge and the lanes above their
+SRAMs. The bank's area comes from its synthesized cells (6,158 um2), scan
+(531 um2) and 12% for the clock tree and repair, 7,491 um2 in all, which at 54%
+needs 13,870 um2 beside 3,376 um2 of SRAM. The SRAM row alone needs about
+107 um of width, but at that width three columns of banks would give the top
+a ratio of only 1.3. The bank is therefore widened on a 1.728 um grid until
+the top reaches 1.6:1, which gives a bank of 150.3 x 116.6 um and a top of
+475.2 x 291.6 um (3 x 150.3 + 2 x 11.52, and 2 x 116.6 + 58.3), a ratio of
+1.63. Utilization is the standard-cell area, taps included and fill
+excluded, over the core area less the SRAMs, on the final database. The
+derivation and the pin and grid plans are in *Floorplan*.
 
 Top pins: ingress on the west edge within the spine's height, egress on the
 east edge within it, APB, scan, clocks and resets on the south edge. The bank
