@@ -67,7 +67,7 @@
       "tests/cases/sequence.hex",
       "tests/cases/sequence_rows.hex"
     ],
-    "seconds": 8,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=six_banks",
@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=errors",
       "+test=apb",
-      "+test=flush"
+      "+test=flush",
+      "+test=arithmetic"
     ]
   },
   "spec": "doc/spec.rst",

@@ -50,7 +50,7 @@
       "tests/cases/sequence.hex",
       "tests/cases/sequence_rows.hex"
     ],
-    "seconds": 8,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=six_banks",
@@ -62,7 +62,8 @@
       "+test=resets",
       "+test=errors",
       "+test=apb",
-      "+test=flush"
+      "+test=flush",
+      "+test=arithmetic"
     ],
     "instance": "dut.gen_bank[0].u_bank"
   },

@@ -267,7 +267,11 @@ Bits not named below read as zero and ignore writes.
    (0 to 33). While armed, the next word written to that SRAM of that bank by
    an update, a sweep or a correction has that bit inverted; the check bits
    are updated as if it had not been, so the word then holds exactly one bit
-   in error. ``ARM`` clears itself when the word is written. Bit 32 of a
+   in error. ``ARM`` clears itself when the word is written. An injection
+   for an inactive bank waits until the bank is active again. Writing
+   ``INJECT`` with ``ARM`` clear does not withdraw an injection that has
+   already reached an active bank, and a bank number of ``BANKS`` or more is
+   never used, so ``ARM`` then stays set. Bit 32 of a
    lane word is its parity and bit 33 is unused, so inverting lane bit 33
    has no effect.
 

@@ -13,7 +13,9 @@ SYNTH_DONT_USE = $(shell grep -v '^\#' $(CELLS_DIR)/dont_use.txt) \
 ORFS_MAKE = cd $(FLOW_HOME) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL make --no-print-directory \
   NUM_CORES=$(SYNTH_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-# What each level's netlist depends on, as files and as tool versions
+# What each level's netlist depends on, as files and as tool versions. The
+# file list counts, not the rest of the design file, so bench edits cost no
+# synthesis.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 SYNTH_COMMON := flow/synth/synth.tcl flow/synth/canonicalize.tcl mk/synth.mk $(CELLS_DIR)/dont_use.txt $(CELLS_DIR)/inputs.sha256 \
   $(wildcard constraints/*.sdc) $(FLOW_HOME)/platforms/asap7/config.mk $(wildcard $(FLOW_HOME)/scripts/synth*.tcl)
@@ -25,11 +27,11 @@ synth-bank: build/ere_bank/synth.done
 synth-top: build/ere/synth.done
 
 build/ere_bank/inputs.sha256: content-stamp-force | cells
-	$(call content_stamp,flow/ere_bank/config.mk designs/ere_bank.json $(call design_files,designs/ere_bank.json) $(SYNTH_COMMON),$(SYNTH_TOOLS))
+	$(call content_stamp,flow/ere_bank/config.mk $(call design_files,designs/ere_bank.json) $(SYNTH_COMMON),$(SYNTH_TOOLS) $(call design_files,designs/ere_bank.json))
 	@test -f $(BANK_NETLIST) || rm -f build/ere_bank/synth.done
 
 build/ere/inputs.sha256: content-stamp-force | cells
-	$(call content_stamp,flow/ere/config.mk design.json $(call design_files,design.json) $(SYNTH_COMMON),$(SYNTH_TOOLS))
+	$(call content_stamp,flow/ere/config.mk $(call design_files,design.json) $(SYNTH_COMMON),$(SYNTH_TOOLS) $(call design_files,design.json))
 	@test -f $(TOP_NETLIST) || rm -f build/ere/synth.done
 
 # The bank runs to 1_synth.odb. The top stops at the netlist, since the

@@ -379,12 +379,35 @@ module ere_core_regs #(
     end
   end
 
+  // An inactive bank's clock is stopped, so its arm pulse waits until the
+  // bank is active again; a pulse sent to a stopped bank would be lost.
+  logic       inject_sent_q;
+  logic [7:0] active_padded;
+  logic       inject_send;
+
+  always_comb begin
+    active_padded = '0;
+    active_padded[BANKS-1:0] = bank_active;
+  end
+
+  assign inject_send = inject_armed_q && !inject_sent_q && active_padded[inject_bank_q];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_sent_q <= 1'b0;
+    end else if (write_strobe && addr_q == INJECT) begin
+      inject_sent_q <= 1'b0;
+    end else if (inject_send) begin
+      inject_sent_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_pulse_q <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        inject_pulse_q[b] <= write_strobe && addr_q == INJECT && wdata_q[31] && wdata_q[26:24] == 3'(b);
+        inject_pulse_q[b] <= inject_send && !(write_strobe && addr_q == INJECT) && inject_bank_q == 3'(b);
       end
     end
   end

@@ -558,7 +558,10 @@ module ere_tb;
   // Watchdog
   initial begin
     real limit_us;
-    limit_us = 60.0;
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    limit_us = (name == "errors") ? 300.0 : 60.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL: watchdog after %0.1f us in test %s", limit_us, test);
@@ -585,6 +588,7 @@ module ere_tb;
       "errors": test_errors();
       "apb": test_apb();
       "flush": test_flush();
+      "arithmetic": test_arithmetic();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -748,6 +752,7 @@ module ere_tb;
   task automatic test_bank_rate();
     logic [31:0] keys0 [64];
     logic [31:0] keys1 [64];
+    logic [31:0] others [16];
     int bank;
     real rate;
     bank = $urandom_range(banks - 1);
@@ -762,6 +767,31 @@ module ere_tb;
     measure(300, 3000, rate);
     $display("FIGURE bank_updates_per_cycle %0.4f", rate);
     check_rate("bank_updates_per_cycle", rate, 0.495);
+    wait_drained(20);
+
+    // Both heads for one bank while it holds a single credit, in every bank.
+    // A quarter of the updates go to other banks and valid is withdrawn now
+    // and then, so the count takes odd values and the older head must go alone.
+    u_in0.gap_percent = 15;
+    u_in1.gap_percent = 15;
+    for (int b = 0; b < banks; b++) begin
+      for (int j = 0; j < 32; j++) begin
+        keys0[j] = key_in(b, 8 * j, all_banks);
+        keys1[j] = key_in(b, 8 * j + 4, all_banks);
+      end
+      for (int j = 0; j < 16; j++) begin
+        others[j] = key_in((b + 1 + j % (banks - 1)) % banks, $urandom_range(255), all_banks);
+      end
+      for (int i = 0; i < 300; i++) begin
+        u_in0.push($urandom_range(3) == 0 ? others[$urandom_range(15)] : keys0[$urandom_range(31)],
+                   random_grad());
+        u_in1.push($urandom_range(3) == 0 ? others[$urandom_range(15)] : keys1[$urandom_range(31)],
+                   random_grad());
+      end
+      wait_drained(20);
+    end
+    u_in0.gap_percent = 0;
+    u_in1.gap_percent = 0;
   endtask
 
   // One key on both streams, then a single-bit error in another word of
@@ -1315,7 +1345,397 @@ module ere_tb;
       fail($sformatf("ERR_LOG after the flush reads %08h", data));
     end
     clear_errors();
+
+    for (int b = 0; b < banks; b++) begin
+      protect_blocks(b);
+    end
+    for (int b = 0; b < banks; b++) begin
+      protect_losses(b);
+    end
+    for (int b = 0; b < banks; b++) begin
+      protect_sweep(b);
+    end
+    protect_two_banks(0, banks - 1);
+    protect_two_banks(1 + $urandom_range(banks - 3), -1);
+    protect_stopped_bank(1);
   endtask
+
+  // An injection armed while its bank is inactive waits, and flips the first
+  // word that the bank writes once it is active again
+  task automatic protect_stopped_bank(input int bank);
+    logic [31:0] key;
+    int bucket;
+    int sram;
+    int bit_index;
+    flush();
+    reg_write(REG_BANK_ENABLE, 32'(all_banks & ~(1 << bank)));
+    flush();
+    reg_expect(REG_BANK_ACTIVE, 32'(all_banks & ~(1 << bank)), "BANK_ACTIVE with one bank stopped");
+    sram = 1 + $urandom_range(7);
+    bit_index = $urandom_range(31);
+    inject(bank, sram, bit_index);
+    wait_cycles(200);
+    reg_expect(REG_INJECT, {1'b1, 31'(inject_used(bank, sram, bit_index))}, "INJECT armed for a stopped bank");
+    reg_write(REG_BANK_ENABLE, 32'(all_banks));
+    flush();
+    reg_expect(REG_INJECT, {1'b1, 31'(inject_used(bank, sram, bit_index))}, "INJECT after its bank restarts");
+    bucket = $urandom_range(255);
+    key = key_in(bank, bucket, all_banks);
+    update(key);
+    wait_register(REG_INJECT, inject_used(bank, sram, bit_index), "INJECT after the restarted bank wrote");
+    update(key);
+    wait_register(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED after a word of the restarted bank");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, sram, bucket), "ERR_LOG after a word of the restarted bank");
+    clear_errors();
+  endtask
+
+  // A key of one bank and block that differs from the target in a few bits
+  function automatic logic [31:0] key_near(input logic [31:0] target, input int bank, input int block);
+    logic [31:0] key;
+    for (int tries = 0; tries < 200000; tries++) begin
+      key = target ^ (32'd1 << $urandom_range(31)) ^ (32'd1 << $urandom_range(31))
+            ^ (32'd1 << $urandom_range(31));
+      if (bank_of(key, all_banks) == bank && bucket_of(key) / 32 == block) begin
+        return key;
+      end
+    end
+    return key_in(bank, 32 * block + $urandom_range(31), all_banks);
+  endfunction
+
+  // One bad word in each of the nine SRAMs of every block of a bank, found
+  // by one read. The corrected lane words hold set patterns, and each odd
+  // block holds the complement of the block before it, so every bit of a
+  // corrected lane word is seen both as 0 and as 1 (the key word is the
+  // complement but for up to three bits). The read that finds them has
+  // younger updates of the same bank behind it, which are squashed and
+  // replayed.
+  task automatic protect_blocks(input int bank);
+    logic [7:0] exponents [8];
+    logic [31:0] pattern [LANES];
+    logic [31:0] pattern_key;
+    logic [31:0] keys [9];
+    int buckets [9];
+    logic [383:0] steps [9];
+    logic [31:0] fillers [4];
+    logic [31:0] value;
+    logic [47:0] pieces;
+    int offset;
+    int block;
+    int bit_index;
+    logic used;
+
+    exponents = '{8'h55, 8'h5A, 8'h66, 8'h69, 8'h96, 8'h99, 8'hA5, 8'hAA};
+    pattern_key = 32'd0;
+    for (int group = 0; group < 8; group++) begin
+      block = (group + 3 * bank) % 8;
+      if (group % 2 == 0) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          pattern[lane] = {1'($urandom), exponents[$urandom_range(7)], 23'($urandom)};
+        end
+        pattern_key = key_in(bank, 32 * block + $urandom_range(31), all_banks);
+        keys[0] = pattern_key;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          pattern[lane] = ~pattern[lane];
+        end
+        keys[0] = key_near(~pattern_key, bank, block);
+      end
+      buckets[0] = bucket_of(keys[0]);
+      for (int row = 1; row < 9; row++) begin
+        do begin
+          offset = $urandom_range(31);
+          used = 1'b0;
+          for (int other = 0; other < row; other++) begin
+            used |= (buckets[other] == 32 * block + offset);
+          end
+        end while (used);
+        buckets[row] = 32 * block + offset;
+        keys[row] = key_in(bank, buckets[row], all_banks);
+      end
+
+      // row r holds the pattern in the word of SRAM r
+      for (int row = 0; row < 9; row++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          value = (lane == row - 1) ? pattern[lane] : random_value(40, 200);
+          pieces = value_pieces(value);
+          for (int step = 0; step < 3; step++) begin
+            steps[row][128 * step + 16 * lane +: 16] = pieces[16 * step +: 16];
+          end
+        end
+        push(row % 2, keys[row], steps[row][127:0]);
+        push(row % 2, keys[row], steps[row][255:128]);
+      end
+      // every queued update must be written before the arm, or it takes the flip
+      wait_drained(60);
+      for (int row = 0; row < 9; row++) begin
+        bit_index = (4 * row + 9 * group + 5 * bank) % (row == 0 ? 34 : 33);
+        inject(bank, row, bit_index);
+        push(row % 2, keys[row], steps[row][383:256]);
+        wait_register(REG_INJECT, inject_used(bank, row, bit_index), "INJECT in a block sweep");
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        fillers[i] = key_in(bank, 32 * ((block + 1 + 2 * i) % 8) + $urandom_range(31), all_banks);
+      end
+      u_in0.push(keys[0], 128'd0);
+      u_in1.push(fillers[0], random_grad());
+      u_in0.push(fillers[1], random_grad());
+      u_in1.push(fillers[2], random_grad());
+      u_in0.push(fillers[3], random_grad());
+      wait_drained(60);
+      wait_register(REG_ERR_CORRECTED, 32'd9,
+                    $sformatf("ERR_CORRECTED after nine bad words in bank %0d block %0d", bank, block));
+      reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST after nine bad words");
+      reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, 0, buckets[0]), "ERR_LOG after nine bad words");
+      reg_write(REG_ERR_CORRECTED, 32'd0);
+      reg_write(REG_ERR_LOG, 32'd0);
+    end
+  endtask
+
+  // Three bad words in each of five SRAMs of a block, all lost by one read,
+  // then one bad word in each SRAM of the rebuilt block, which its new check
+  // bits must correct. Row 0 and row 31 are among the lost rows, and an odd
+  // number of rows is left to rebuild from. The three bits of each SRAM
+  // are picked so that their syndromes cancel, which would pass for a single
+  // parity flip if the words were miscounted.
+  task automatic lose_block(input int bank, input int block, input int srams [5]);
+    int triples [6][3];
+    int picks [5];
+    int offsets [$];
+    logic [31:0] keys [32];
+    int buckets [32];
+    int sram;
+    int bit_index;
+
+    triples = '{'{0, 1, 2}, '{4, 5, 0}, '{3, 4, 9}, '{18, 21, 0}, '{20, 23, 3}, '{11, 12, 0}};
+    for (int i = 0; i < 5; i++) begin
+      picks[i] = $urandom_range(5);
+    end
+    for (int offset = 1; offset < 31; offset++) begin
+      offsets.push_back(offset);
+    end
+    offsets.shuffle();
+    offsets.push_front(31);
+    offsets.push_front(0);
+    for (int i = 0; i < 32; i++) begin
+      buckets[i] = 32 * block + offsets[i];
+      keys[i] = key_in(bank, buckets[i], all_banks);
+      push(i % 2, keys[i], random_grad());
+    end
+    wait_drained(60);
+
+    // rows 0 to 14 of the list are lost
+    for (int i = 0; i < 15; i++) begin
+      sram = srams[i / 3];
+      bit_index = triples[picks[i / 3]][i % 3];
+      inject(bank, sram, bit_index);
+      push(i % 2, keys[i], random_grad());
+      wait_register(REG_INJECT, inject_used(bank, sram, bit_index), "INJECT before a loss");
+    end
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST before the bad words are read");
+    for (int i = 0; i < 15; i++) begin
+      u_scoreboard.lose(bank, buckets[i]);
+    end
+    push(1, keys[1], random_grad());
+    wait_drained(60);
+    wait_register(REG_ERR_LOST, 32'd15,
+                  $sformatf("ERR_LOST after fifteen bad words in bank %0d block %0d", bank, block));
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after fifteen bad words");
+    reg_expect(REG_ERR_LOG, log_entry(1'b1, bank, srams[0], buckets[0]), "ERR_LOG after fifteen bad words");
+    reg_write(REG_ERR_LOST, 32'd0);
+    reg_write(REG_ERR_LOG, 32'd0);
+
+    for (int i = 15; i < 24; i++) begin
+      sram = i - 15;
+      bit_index = $urandom_range(sram == 0 ? 33 : 32);
+      inject(bank, sram, bit_index);
+      push(i % 2, keys[i], random_grad());
+      wait_register(REG_INJECT, inject_used(bank, sram, bit_index), "INJECT after a loss");
+    end
+    push(0, keys[15], random_grad());
+    wait_drained(60);
+    wait_register(REG_ERR_CORRECTED, 32'd9,
+                  $sformatf("ERR_CORRECTED in the rebuilt block %0d of bank %0d", block, bank));
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST in a rebuilt block");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, 0, buckets[15]), "ERR_LOG in a rebuilt block");
+    reg_write(REG_ERR_CORRECTED, 32'd0);
+    reg_write(REG_ERR_LOG, 32'd0);
+  endtask
+
+  task automatic protect_losses(input int bank);
+    int pairs [5][2];
+    int offsets [3];
+    logic [31:0] keys [3];
+    int buckets [3];
+    int block;
+    int pick;
+    int bit_index;
+
+    block = $urandom_range(7);
+    lose_block(bank, block, '{0, 1, 2, 3, 4});
+    lose_block(bank, (block + 4) % 8, '{0, 5, 6, 7, 8});
+
+    // a pair of bad key words at the first and last rows of another block
+    pairs = '{'{0, 1}, '{1, 2}, '{4, 5}, '{3, 4}, '{11, 12}};
+    block = (block + 2) % 8;
+    offsets = '{0, 31, 1 + $urandom_range(29)};
+    for (int i = 0; i < 3; i++) begin
+      buckets[i] = 32 * block + offsets[i];
+      keys[i] = key_in(bank, buckets[i], all_banks);
+      push(i % 2, keys[i], random_grad());
+    end
+    wait_drained(60);
+    pick = $urandom_range(4);
+    for (int i = 0; i < 2; i++) begin
+      inject(bank, 0, pairs[pick][i]);
+      push(i % 2, keys[i], random_grad());
+      wait_register(REG_INJECT, inject_used(bank, 0, pairs[pick][i]), "INJECT before a loss");
+    end
+    u_scoreboard.lose(bank, buckets[0]);
+    u_scoreboard.lose(bank, buckets[1]);
+    push(1, keys[1], random_grad());
+    wait_drained(60);
+    wait_register(REG_ERR_LOST, 32'd2, "ERR_LOST after bad key words at the ends of a block");
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after bad key words at the ends of a block");
+    reg_expect(REG_ERR_LOG, log_entry(1'b1, bank, 0, buckets[0]), "ERR_LOG after bad key words");
+    bit_index = $urandom_range(33);
+    inject(bank, 0, bit_index);
+    push(0, keys[2], random_grad());
+    wait_register(REG_INJECT, inject_used(bank, 0, bit_index), "INJECT after a loss");
+    push(0, keys[2], random_grad());
+    wait_drained(60);
+    wait_register(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED after bad key words at the ends of a block");
+    reg_expect(REG_ERR_LOST, 32'd2, "ERR_LOST after a correction in the rebuilt block");
+    clear_errors();
+  endtask
+
+  // A key injection armed before a flush lands in the first word the sweep
+  // writes, bucket 0, and stays there unread until an update comes
+  task automatic protect_sweep(input int bank);
+    logic [31:0] key;
+    int bit_index;
+    bit_index = $urandom_range(33);
+    inject(bank, 0, bit_index);
+    flush();
+    reg_expect(REG_INJECT, inject_used(bank, 0, bit_index), "INJECT after a flush");
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after a flush wrote a bad key word");
+    key = key_in(bank, 0, all_banks);
+    push(0, key, random_grad());
+    wait_drained(60);
+    wait_register(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED after reading bucket 0");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, 0, 0), "ERR_LOG after reading bucket 0");
+    reg_write(REG_ERR_CORRECTED, 32'd0);
+    reg_write(REG_ERR_LOG, 32'd0);
+  endtask
+
+  // The same SRAM and bucket bad in two banks. With nothing else held,
+  // the sweeps of one flush run in step and both corrections are reported
+  // in the same cycle.
+  task automatic protect_two_banks(input int first, input int second);
+    logic [31:0] keys [2];
+    int banks_used [2];
+    int bucket;
+    int sram;
+    int bit_index;
+    if (second < 0) begin
+      second = (first + 1 + $urandom_range(banks - 2)) % banks;
+    end
+    banks_used = '{first, second};
+    flush();
+    bucket = $urandom_range(255);
+    sram = $urandom_range(8);
+    for (int i = 0; i < 2; i++) begin
+      keys[i] = key_in(banks_used[i], bucket, all_banks);
+      push(i, keys[i], random_grad());
+    end
+    wait_drained(60);
+    for (int i = 0; i < 2; i++) begin
+      bit_index = $urandom_range(sram == 0 ? 33 : 32);
+      inject(banks_used[i], sram, bit_index);
+      push(i, keys[i], random_grad());
+      wait_register(REG_INJECT, inject_used(banks_used[i], sram, bit_index), "INJECT in two banks");
+    end
+    flush();
+    reg_expect(REG_ERR_CORRECTED, 32'd2, "ERR_CORRECTED after one bad word in each of two banks");
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST after one bad word in each of two banks");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, first < second ? first : second, sram, bucket),
+               "ERR_LOG after one bad word in each of two banks");
+    clear_errors();
+  endtask
+
+  // Zeros of both signs, subnormals, infinities, NaNs, cancellation,
+  // alignment across the whole field, ties and overflow in every lane of
+  // every bank. Two rounds apply each row's steps far apart, so every
+  // operand comes from the SRAM; the last applies them back to back, so
+  // they come from forwarding.
+  task automatic test_arithmetic();
+    logic [31:0] keys [$];
+    logic [511:0] plans [$];
+    logic [511:0] plan;
+    logic [63:0] steps;
+    logic [31:0] key;
+    int exponent;
+    int rows;
+
+    for (int round = 0; round < 3; round++) begin
+      keys.delete();
+      plans.delete();
+      rows = (round < 2) ? 48 : 24;
+      for (int b = 0; b < banks; b++) begin
+        for (int j = 0; j < rows; j++) begin
+          keys.push_back(key_in(b, (37 * j + 11 * round + 3 * b) % BUCKETS, all_banks));
+          for (int lane = 0; lane < LANES; lane++) begin
+            steps = value_steps((j + lane + round) % VALUE_FAMILIES);
+            for (int step = 0; step < 4; step++) begin
+              plan[128 * step + 16 * lane +: 16] = steps[16 * step +: 16];
+            end
+          end
+          plans.push_back(plan);
+        end
+      end
+      if (round < 2) begin
+        for (int step = 0; step < 4; step++) begin
+          foreach (keys[n]) begin
+            push(n % 2, keys[n], plans[n][128 * step +: 128]);
+          end
+        end
+        wait_drained(20);
+        flush();
+      end else begin
+        foreach (keys[n]) begin
+          for (int step = 0; step < 4; step++) begin
+            push(n % 2, keys[n], plans[n][128 * step +: 128]);
+          end
+        end
+        wait_drained(20);
+      end
+      $display("arithmetic round %0d: %0d rows of four steps", round, keys.size());
+    end
+
+    // A sum with one bit k places below its leading one, then a gradient
+    // 2^24 times larger, which leaves the sum's leading one as the round bit
+    // and bit k as the only sticky bit. Then the reverse, with the
+    // gradient's fraction bit as the only sticky bit.
+    flush();
+    for (int b = 0; b < banks; b++) begin
+      for (int k = 1; k < 24; k++) begin
+        for (int sign = 0; sign < 2; sign++) begin
+          exponent = $urandom_range(60, 150);
+          key = key_in(b, 8 * k + 4 * sign + 2, all_banks);
+          u_in1.push(key, splat(bf16(1'b0, exponent, 7'd0)));
+          u_in1.push(key, splat(bf16(1'b0, exponent - k, 7'd0)));
+          u_in1.push(key, splat(bf16(1'(sign), exponent + 24, 7'd0)));
+          if (k < 8) begin
+            key = key_in(b, 8 * k + 4 * sign + 3, all_banks);
+            u_in0.push(key, splat(bf16(1'b0, exponent, 7'(sign))));
+            u_in0.push(key, splat(bf16(1'b0, exponent - 24, 7'd1 << (k - 1))));
+          end
+        end
+      end
+    end
+    wait_drained(20);
+  endtask
+
 
   // Register map, access types and errors, interrupts, owner map in eg_pkg,
   // and core-side accesses against a core reset

@@ -238,4 +238,168 @@ package ere_tb_pkg;
     return grad;
   endfunction
 
+  // BF16 from sign, exponent field and fraction
+  function automatic logic [15:0] bf16(input logic sign, input int exponent, input logic [6:0] fraction);
+    /*verilator no_inline_task*/
+    return {sign, 8'(exponent), fraction};
+  endfunction
+
+  // One 8-bit slice of a significand as BF16, scaled by 2^(exponent - 127),
+  // or +0 when the slice is zero
+  function automatic logic [15:0] slice_bf16(input logic sign, input int exponent, input logic [7:0] slice);
+    /*verilator no_inline_task*/
+    int top;
+    if (slice == 8'd0) begin
+      return 16'h0000;
+    end
+    top = 7;
+    while (!slice[top]) begin
+      top--;
+    end
+    return bf16(sign, exponent + top, 7'(slice << (7 - top)));
+  endfunction
+
+  // Three BF16 gradients whose sum from +0 is exactly the given FP32 value,
+  // in steps 2:0 of the result: the top eight significand bits, then the
+  // next eight, then the last eight. The value must be normal with an
+  // exponent field of 24 or more, so every slice is a normal BF16; each
+  // partial sum fits 24 bits, so no step rounds.
+  function automatic logic [47:0] value_pieces(input logic [31:0] value);
+    /*verilator no_inline_task*/
+    int exponent;
+    exponent = int'(value[30:23]);
+    return {slice_bf16(value[31], exponent - 23, value[7:0]),
+            slice_bf16(value[31], exponent - 15, value[15:8]),
+            value[31:16]};
+  endfunction
+
+  // A random normal FP32 value with its exponent field in a range
+  function automatic logic [31:0] random_value(input int low, input int high);
+    /*verilator no_inline_task*/
+    return {1'($urandom), 8'($urandom_range(high, low)), 23'($urandom)};
+  endfunction
+
+  // Four gradients for one lane of one row, applied in order from step 0 in
+  // bits 15:0. Each family aims at one part of the lane: cancellation and
+  // the leading-zero count, alignment and sticky bits in either direction,
+  // zeros and subnormals, infinities and NaNs, and ties and overflow.
+  localparam int VALUE_FAMILIES = 7;
+
+  localparam logic [63:0] ZERO_STEPS [12] = '{
+    64'h8000_0080_80C0_8000,
+    64'h8000_8000_0000_0000,
+    64'h807F_8000_0080_80C0,
+    64'h8000_0000_0080_80C0,
+    64'h8000_8100_0080_0080,
+    64'h8000_8000_8080_00C0,
+    64'h8080_0040_807F_0001,
+    64'h8000_8000_C049_4049,
+    64'h0000_8000_4049_C049,
+    64'h8000_8000_0080_8080,
+    64'h8000_8000_0080_8100,
+    64'h8000_8000_0000_8080
+  };
+
+  localparam logic [63:0] SPECIAL_STEPS [16] = '{
+    64'hC000_3F80_7F80_3F80,
+    64'h0000_7F7F_FF80_0000,
+    64'h3F80_FF80_7F80_3F80,
+    64'h8000_3F80_7FC1_0000,
+    64'h0000_0000_0000_FF81,
+    64'h8000_0000_7F80_7F80,
+    64'hFF80_8000_FF80_FF80,
+    64'h0000_0000_7F7F_7F7F,
+    64'h3F80_FF7F_FF7F_FF7F,
+    64'h0000_0000_FF7F_7F7F,
+    64'h3F80_7FFF_3F80_7F80,
+    64'h8080_0080_7F80_0000,
+    64'h8000_0000_7F00_7F7F,
+    64'h0000_FF7F_7F7F_7F7F,
+    64'hFF80_0000_0000_7F80,
+    64'h0000_7F80_FF80_0000
+  };
+
+  function automatic logic [63:0] value_steps(input int family);
+    /*verilator no_inline_task*/
+    logic [31:0] value;
+    logic [47:0] pieces;
+    logic [63:0] steps;
+    logic [15:0] last;
+    int exponent;
+    int distance;
+    case (family)
+      // the top slice taken off again: what is left has from 0 to 16 leading zeros
+      0: begin
+        value = random_value(40, 200);
+        value[15:0] = value[15:0] >> $urandom_range(16);
+        pieces = value_pieces(value);
+        last = {~value[31], value[30:16]};
+        if ($urandom_range(3) == 0 && last[6:0] != 7'h7F) begin
+          last = last + 16'd1;
+        end
+        return {last, pieces};
+      end
+      // a sum with one low bit, then a gradient 2^24 or so times larger:
+      // the sum is shifted right across the field and ends in the sticky bit
+      1: begin
+        exponent = $urandom_range(60, 150);
+        distance = ($urandom_range(1) == 0) ? 24 : $urandom_range(1, 30);
+        return {bf16(1'($urandom), exponent + distance, 7'($urandom_range(1) == 0 ? 0 : $urandom)),
+                bf16(1'($urandom), exponent - $urandom_range(1, 23), 7'd0),
+                bf16(1'b0, exponent, 7'd0), 16'h0000};
+      end
+      // a full-width sum, then a gradient from 0 to 30 binades smaller
+      2: begin
+        value = random_value(60, 200);
+        return {bf16(1'($urandom), int'(value[30:23]) - $urandom_range(30), 7'($urandom)),
+                value_pieces(value)};
+      end
+      3: begin
+        if ($urandom_range(3) == 0) begin
+          for (int step = 0; step < 4; step++) begin
+            case ($urandom_range(5))
+              0: last = 16'h0000;
+              1: last = 16'h8000;
+              2: last = {1'($urandom), 8'd0, 7'($urandom_range(127, 1))};
+              3: last = {1'($urandom), 8'd1, 7'($urandom)};
+              4: last = {1'($urandom), 8'd2, 7'd0};
+              default: last = {1'($urandom), 8'($urandom_range(8, 1)), 7'($urandom)};
+            endcase
+            steps[16*step +: 16] = last;
+          end
+          return steps;
+        end
+        return ZERO_STEPS[$urandom_range(11)];
+      end
+      4: begin
+        return SPECIAL_STEPS[$urandom_range(15)];
+      end
+      // exact ties to even and to odd, sums around 2^24, and overflow
+      5: begin
+        case ($urandom_range(2))
+          0: begin
+            value = random_value(40, 200);
+            return {bf16(1'($urandom), int'(value[30:23]) - $urandom_range(25, 23), 7'd0),
+                    value_pieces(value)};
+          end
+          1: begin
+            return {1'($urandom), 15'h4000, 1'($urandom), 15'h3F80, 1'($urandom), 15'h3F80, 16'h4B80};
+          end
+          default: begin
+            value = random_value(250, 254);
+            return {bf16(value[31] ^ 1'($urandom_range(3) == 0), 254, 7'($urandom)), value_pieces(value)};
+          end
+        endcase
+      end
+      // tiny normal gradients onto a zero of either sign
+      default: begin
+        last = bf16(1'($urandom), $urandom_range(8, 1), 7'($urandom));
+        if ($urandom_range(1) == 0) begin
+          return {last, 48'h0000_0000_0000};
+        end
+        return {last, 48'h8000_0080_80C0};
+      end
+    endcase
+  endfunction
+
 endpackage
