@@ -122,15 +122,14 @@ set row_halo_y 0.54
 set row_min_width 14.0
 
 # Pins: ingress west and egress east within the spine, the rest south in the
-# channels, where they come up to the spine. Bank scan ports use the side
-# channel nearest their bank, everything else the centre channel.
+# channels, where they come up to the spine
 proc place_edge_pins {names edge low high layers} {
-  set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
+  set tracks {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
   set layer_index 0
   set layer [lindex $layers 0]
   set position $low
   foreach name $names {
-    lassign [dict get $tracks $layer] offset track
+    lassign [dict get $tracks $layer] offset track wire
     set position [expr {$offset + ceil(($position - $offset) / $track - 1e-6) * $track}]
     if {$position > $high} {
       incr layer_index
@@ -138,7 +137,7 @@ proc place_edge_pins {names edge low high layers} {
         error "no room for the pins on the $edge edge between $low and $high um"
       }
       set layer [lindex $layers $layer_index]
-      lassign [dict get $tracks $layer] offset track
+      lassign [dict get $tracks $layer] offset track wire
       set position [expr {$offset + ceil(($low - $offset) / $track - 1e-6) * $track}]
     }
     switch $edge {
@@ -146,17 +145,20 @@ proc place_edge_pins {names edge low high layers} {
       east {set location [list $::width $position]}
       south {set location [list $position 0]}
     }
-    set size [expr {$edge eq "south" ? {0.024 0.192} : {0.192 0.024}}]
+    set size [expr {$edge eq "south" ? [list $wire 0.192] : [list 0.192 $wire]}]
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + 2 * $track}]
   }
 }
 
+# Channel c lies east of bank column c. A bank's chains take the channel
+# beside its column on the side of the nearer die edge, and the rest of the
+# south pins the channel nearest the middle.
+set channels [expr {$columns - 1}]
+set centre_channel [expr {$channels / 2}]
+set south [dict create]
 set west {}
 set east {}
-set south_centre {}
-set south_west {}
-set south_east {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -166,13 +168,13 @@ foreach bterm [$block getBTerms] {
     lappend east $name
   } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] && $chain >= 4} {
     set column [expr {(($chain - 4) / 4) % $columns}]
-    if {$column < $columns / 2} {
-      lappend south_west $name
+    if {2 * $column < $columns} {
+      dict lappend south [expr {max($column - 1, 0)}] $name
     } else {
-      lappend south_east $name
+      dict lappend south [expr {min($column, $channels - 1)}] $name
     }
   } else {
-    lappend south_centre $name
+    dict lappend south centre $name
   }
 }
 set spine_margin 2.0
@@ -182,8 +184,14 @@ foreach {edge names} [list west $west east $east] {
   set low [expr {($spine_bottom + $spine_top - $span) / 2}]
   place_edge_pins $names $edge [expr {max($low, $spine_bottom + $spine_margin)}] [expr {$spine_top - $spine_margin}] {M4 M6}
 }
-set centre_channel [expr {($columns - 1) / 2}]
-foreach {channel_index names} [list $centre_channel $south_centre 0 $south_west [expr {$columns - 2}] $south_east] {
+for {set channel_index 0} {$channel_index < $channels} {incr channel_index} {
+  set names {}
+  if {$channel_index == $centre_channel} {
+    set names [lsort -dictionary [dict get $south centre]]
+  }
+  if {[dict exists $south $channel_index]} {
+    lappend names {*}[lsort -dictionary [dict get $south $channel_index]]
+  }
   set low [expr {($channel_index + 1) * $bank_width + $channel_index * $channel + 0.5}]
-  place_edge_pins [lsort -dictionary $names] south $low [expr {$low + $channel - 1.0}] {M5 M7}
+  place_edge_pins $names south $low [expr {$low + $channel - 1.0}] {M5 M7}
 }

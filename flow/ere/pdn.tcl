@@ -37,11 +37,10 @@ set gap_centre [expr {fmod($gap_centre, $strap_pitch)}]
 set bank_height [micron [$bank_master getHeight]]
 set mirrored_centre [expr {fmod($bank_height - $gap_centre, $strap_pitch)}]
 set m8_width 1.6
+# A macro grid's stripe offset places the stripe's centre line, counted from
+# the macro's lower edge, so the offset is the gap centre itself.
 foreach {grid orient centre} [list bank_south R0 $gap_centre bank_north MX $mirrored_centre] {
-  set offset [expr {$centre - $m8_width / 2}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $strap_pitch}]
-  }
+  set offset $centre
   define_pdn_grid -name $grid -voltage_domains CORE -macro -cells ere_bank -orient $orient -halo {0 0 0 0} -grid_over_boundary
   add_pdn_stripe -grid $grid -layer M8 -width $m8_width -spacing [expr {$strap_pitch - $m8_width}] \
     -pitch [expr {2 * $strap_pitch}] -offset $offset

@@ -54,11 +54,21 @@ while 1 {
   if {$ratio >= $top_ratio} break
   set width [expr {$width + $x_grid}]
 }
-set channel [expr {($width - 9 * $sram_width) / 5.0}]
-while {[lindex [sram_row_end $sram_width $channel] 0] > $width} {
-  set channel [expr {$channel - $site}]
+
+# Where the width leaves rows of 14 um or more at both ends of the SRAM row,
+# after the 0.3 um halo, the channels stay at their minimum and the ends take
+# logic. Otherwise the channels take the extra width.
+set side [expr {floor(($width - [lindex [sram_row_end $sram_width $channel_min] 0]) / 2 / $site) * $site}]
+if {$side >= 14.3} {
+  set channel $channel_min
+  set origins [lmap x [lindex [sram_row_end $sram_width $channel] 1] {expr {$x + $side}}]
+} else {
+  set channel [expr {($width - 9 * $sram_width) / 5.0}]
+  while {[lindex [sram_row_end $sram_width $channel] 0] > $width} {
+    set channel [expr {$channel - $site}]
+  }
+  set origins [lindex [sram_row_end $sram_width $channel] 1]
 }
-set origins [lindex [sram_row_end $sram_width $channel] 1]
 puts [format "bank: %.0f um2 of cells expected after repair, core %.3f x %.3f um, SRAM channels %.2f um, top ratio %.2f" \
   $final_area $width $height $channel $ratio]
 
