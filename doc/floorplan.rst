@@ -3,9 +3,10 @@ Floorplan
 
 The engine is laid out at two levels. The bank ``ere_bank`` is placed and
 routed once as a hard block with its nine SRAMs, and the top ``ere`` places
-eight copies of it in two rows around a horizontal spine that holds all of
-the top's own logic. Data enters at the west end of the spine, is broadcast
-along it to every bank, and leaves at the east end.
+``BANKS`` copies of it in two rows around a horizontal spine that holds all
+of the top's own logic. Data enters at the west end of the spine, is
+broadcast along it to every bank, and leaves at the east end. The figures
+below are those of the current netlists, with ``BANKS`` = 6.
 
 The physical flow starts from the synthesized netlist of each level and runs
 four Tcl stages in ``openroad``, each of which saves a database:
@@ -34,31 +35,37 @@ The bank's area comes from its synthesized netlist. Scan adds the difference
 between each flop and its ``SDFHx`` twin, and we allow 12% more for the clock
 tree, hold buffers and repair, which is the middle of what such blocks grew
 on ASAP7. At 54% utilization (cells and taps over the core less the SRAMs)
-the first synthesis gives:
+the synthesis gives:
 
 ================================  ===============
 Figure                            Value
 ================================  ===============
-Cells, synthesized                44,880
-Cell area, synthesized            5,718 um2
-Flops                             6,597
-Area added by scan                481 um2
-Expected final cell area          6,942 um2
-Core area less SRAMs at 54%       12,856 um2
+Cells, synthesized                48,733
+Cell area, synthesized            6,158 um2
+Flops                             7,280
+Area added by scan                531 um2
+Expected final cell area          7,491 um2
+Core area less SRAMs at 54%       13,872 um2
 Nine SRAMs                        3,376 um2
-Core area                         16,232 um2
+Core area                         17,248 um2
 ================================  ===============
 
 The nine SRAMs stand in one row along the south edge of the core. With a 5 um
 pin channel for each facing pair and one for the key SRAM, the row needs
 107.1 um. The height then follows from the area, and the top's outline from
-four columns of banks with 11.52 um channels around a 60.5 um spine. A bank of
-107.1 um would give the top a ratio of only 1.26, because the cell area came
-out more than a quarter above the 5,450 um2 of the plan, so the width is
-raised on the 1.728 um grid until the top reaches 1.6:1. The result is a bank
-of 124.416 x 131.760 um, whose core leaves 0.54 um at the north and south
-edges so that the outer rails stay inside the die. The extra width goes into
-the SRAM channels, which are 8.78 um wide.
+three columns of banks with 11.52 um channels around a spine of about 60 um.
+A bank as narrow as its SRAM row would be 164 um high and give the top a
+ratio of 0.89, so the width is raised on the 1.728 um grid until the top
+reaches 1.6:1. The result is a bank of 150.336 x 116.640 um, whose core
+leaves 0.54 um at the north and south edges so that the outer rails stay
+inside the die.
+
+The cell area came out more than a third above the 5,450 um2 of the plan,
+and six banks in three columns need a wider bank than eight in four, so the
+bank is no longer close to the planned 112 x 121 um. The SRAM row keeps its
+5 um channels, and the 43 um that it leaves go to two columns of logic,
+22.4 um wide, at its west and east ends. These columns are wider than 14 um,
+so their rows get taps like any other.
 
 The width is kept on a 1.728 um grid, a common multiple of the placement site
 and of the M3, M5 and M7 track pitches, so that a bank placed on that grid at
@@ -91,14 +98,15 @@ Position   SRAM         Orientation
 Each channel carries the SRAM pins' wiring on M3 and M5 and keeps room for
 the hold buffers that the SRAM inputs will need after the clock tree (about
 five an input). A soft placement blockage over each channel keeps logic out
-of it during global placement; legalization and later repair may still use
-it. Rows in the channels are 8.2 um long and get a tap at each end. Rows are
-cut 0.3 um beside and 1.08 um above the SRAMs.
+of it during global placement, and legalization and later repair may still
+use it. Rows in the channels are 4.4 um long and get a tap at each end. Rows
+are cut 0.3 um beside and 1.08 um above the SRAMs.
 
 The lanes, the input FIFO and the eviction buffer are not fenced. The placer
-puts the FIFO and the eviction buffer along the north edge with the pins, and
-the two lanes of each pair one above the other over the pair's channel. The
-check-bit logic and the bank's own control sit over the key SRAM.
+puts the FIFO and the eviction buffer along the north edge with the pins,
+the check-bit logic and the bank's own control over the key SRAM, and the
+lanes beside and above the outer SRAM pairs. Lanes 0, 3, 5 and 7 sit mostly
+in the end columns, beside their SRAMs rather than above them.
 
 Pins
 ~~~~
@@ -121,20 +129,23 @@ M5       0.12 um      2.16 um     straps across each SRAM's M4 supply pins
 M6       0.288 um     5.4 um      straps, also the supply pins for the top
 =======  ===========  ==========  ============================================
 
-The bank routes signals on M2 to M6 and keeps M7 and above for the top.
+The rails of a channel's short rows reach the grid only through the M5 pair
+in that channel, which sets the M5 pitch. The bank routes signals on M2 to
+M6 and keeps M7 and above for the top.
 
 Scan
 ~~~~
 
 Every flop is swapped to the ``SDFHx`` scan flop of its drive and flavour,
-which has the same footprint plus ``SE`` and ``SI`` and, like the
-``DFFHQN`` flops that synthesis maps to, only ``QN``. The chains therefore
-invert. Every clock gate's ``SE`` is on ``scan_en``. After global placement
-the flops are stitched into four chains of equal length: the bank is cut into
-four vertical strips with the same number of flops, and each chain runs down
-the west half of its strip and back up the east half, so that it starts and
+which has the pins of the ``DFFHQN`` flop that synthesis maps to, ``SE`` and
+``SI`` besides, and like it only ``QN``. The chains therefore invert. Every
+clock gate's ``SE`` is on ``scan_en``. After global placement the flops are
+stitched into four chains of equal length: the bank is cut into four
+vertical strips with the same number of flops, and each chain runs down the
+west half of its strip and back up the east half, so that it starts and
 ends near ``scan_in`` and ``scan_out`` on the north edge. ``scan_out`` is tied
-low in the RTL and takes the chain's last ``QN`` when it is stitched.
+low in the RTL, and the chain's last ``QN`` takes over the input of the
+port's buffer when it is stitched.
 
 Abstract
 ~~~~~~~~
@@ -157,36 +168,37 @@ Outline
 The spine's height comes from the tracks that the buses need where they pass
 the 25 x 25 um keep-out. From the netlist we count the broadcast nets once
 (both update buses and their order bit), each bit of the eviction bus once,
-and each bank's valids, grant, row pulse and credit once a bank, 677
+and each bank's valids, grant, row pulse and credit once a bank, 667
 signals in all. They run on M4 and M6, which give 36.5 tracks per um of
 height, and we plan to fill 55% of them, so each band beside the keep-out is
-16.9 um and the spine is 25 + 2 x 16.9 um, rounded up to 60.48 um.
+16.6 um and the spine is 25 + 2 x 16.6 um, rounded up to 58.32 um.
 
-================================  ===================
+================================  =====================================
 Figure                            Value
-================================  ===================
-Bank                              124.416 x 131.760 um
+================================  =====================================
+Bank                              150.336 x 116.640 um
 Channel between banks             11.52 um
-Spine                             60.48 um
-Width                             4 x 124.416 + 3 x 11.52 = 532.224 um
-Height                            2 x 131.760 + 60.48 = 324.000 um
-Ratio                             1.64
-================================  ===================
+Spine                             58.32 um
+Width                             3 x 150.336 + 2 x 11.52, to 475.200 um
+Height                            2 x 116.640 + 58.32 = 291.600 um
+Ratio                             1.63
+================================  =====================================
 
 The channel is the widest multiple of 0.576 um below 12 um, so that every
-bank stays on the M5 and M7 track grids and the width stays on the site grid.
-The channels hold no rows, since rows under 14 um would get no tap, and carry
-the south pins' wiring to the spine. The top's own logic fills about 11% of
-the spine.
+bank stays on the M5 and M7 track grids. The width is rounded up to the
+1.728 um grid, which leaves a strip of 1.15 um east of the last column. The
+channels and that strip hold no rows, since rows under 14 um would get no
+tap, and the channels carry the south pins' wiring to the spine. The top's
+own logic fills about 12% of the spine.
 
 Banks and keep-out
 ~~~~~~~~~~~~~~~~~~
 
-Banks ``gen_bank[0]`` to ``[3]`` form the south row from west to east in
-``R0``, with their pins north, and ``gen_bank[4]`` to ``[7]`` form the north
+Banks ``gen_bank[0]`` to ``[2]`` form the south row from west to east in
+``R0``, with their pins north, and ``gen_bank[3]`` to ``[5]`` form the north
 row in the same columns, mirrored (``MX``) so that their pins face south.
-Bank ``b`` and bank ``b + 4`` share a column, so both rows tap the buses at
-the same places.
+Bank ``b`` and bank ``b + BANKS/2`` share a column, so both rows tap the
+buses at the same places.
 
 The keep-out for the process and thermal monitor is centred on the
 horizontal midline at 40% of the width, inside the spine under the second
@@ -196,19 +208,22 @@ the spine's rows end at its edges. The M8 and M9 straps pass over it.
 Pins
 ~~~~
 
-=====================================  ======  ============================
-Pins                                   Edge    Place
-=====================================  ======  ============================
-``in0_*``, ``in1_*``                   west    centred on the spine, M4
-``eg_*``, with ``eg_rst_n``            east    centred on the spine, M4
-APB, clocks, ``core_rst_n``, scan      south   centre channel, M5, then M7
-chains of banks in columns 0 and 1     south   western channel, M5
-chains of banks in columns 2 and 3     south   eastern channel, M5
-=====================================  ======  ============================
+========================================  ======  ============================
+Pins                                      Edge    Place
+========================================  ======  ============================
+``in0_*``, ``in1_*``                      west    centred on the spine, M4
+``eg_*``, with ``eg_rst_n``               east    centred on the spine, M4
+APB, clocks, ``core_rst_n``, ``scan_en``   south   middle channel, M5, then M7
+chains 0 to 3 of the top                  south   middle channel
+chains of a bank                          south   channel beside its column
+========================================  ======  ============================
 
-The centre channel takes ``scan_en`` and the top's own chains 0 to 3 with the
-APB port, the two clocks and ``core_rst_n``. Pins are two tracks apart and in
-bus order.
+Channel ``c`` lies east of bank column ``c``. A bank's chains use the channel
+beside its column on the side of the nearer die edge, and the middle channel
+is channel ``(columns - 1) / 2``, rounded down. With three columns, the
+chains of banks in columns 0 and 1 use channel 0, and everything else on the
+south edge uses channel 1, where M5 fills first and M7 takes the rest. Pins
+are two tracks apart and in bus order.
 
 Power grid
 ~~~~~~~~~~
@@ -238,5 +253,5 @@ The top has four chains of its own: chains 0 to 2 on ``core_clk`` and chain 3
 on ``apb_clk``, so none crosses a clock domain. The six flops of the three
 reset synchronizers stay out of the chains. The two flops of a level
 synchronizer are stitched one after the other, so that the first stage
-feeds nothing but the second and no chain ends on a first stage. Chains 4 to
-35 pass straight through to the banks' own chains.
+feeds nothing but the second and no chain ends on a first stage. The chains
+from 4 on pass straight through to the banks' own chains, four a bank.

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something, newest last. Slack is setup at SS
-with ideal clocks unless the stage says otherwise; hold, overflow and DRC
-need the clock tree and routing, which no run has reached yet.
+with ideal clocks; hold and DRC need the clock tree and routing, which no run
+has reached yet. Overflow is global routing's, where it was run on the placed
+database. The number after a top placement is its bank count.
 
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================
 Level       Stage reached    RTL commit  WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area             Record
@@ -15,4 +16,6 @@ ere         placement (8)    e7251df     -1038.0   -132617   n/a     n/a       n
 ere         placement (8)    e7251df     +174.9    0         n/a     n/a       n/a    532.2 x 324.0    top_place
 ere_bank    placement        7b36700     +4.6      0         n/a     n/a       n/a    150.3 x 116.6    bank_place
 ere         power grid (6)   7b36700     failed    n/a       n/a     n/a       n/a    475.2 x 291.6    top_place
+ere_bank    placement        41c4d82     +13.5     0         n/a     0         n/a    150.3 x 116.6    bank_place
+ere         placement (6)    41c4d82     +183.1    0         n/a     1         n/a    475.2 x 291.6    top_place
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -1,0 +1,46 @@
+Mutants and the bench
+=====================
+
+The first mutant runs (``signoff run --only mutants``, commit ``314d2ea``)
+missed the bar at both levels:
+
+::
+
+   fail all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent)        (ere)
+   fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent, 1 set aside)   (ere_bank)
+
+The survivors fell into three groups. Arithmetic corners the random traffic
+never reached: the zero-sign register, the alignment sticky bit, a constant
+in the zero-operand mantissa, infinity handling. Error handling seen only at
+a few bit positions and blocks: syndrome bits, the corrected word's bits, the
+bad-word count, the rebuild's accumulation, and two banks reporting in one
+cycle. And one credit case: both heads for a bank with exactly one credit
+left.
+
+The bench gained an ``arithmetic`` run and five error phases (every SRAM,
+block and bit position with complementary data, losses at a block's first and
+last rows followed by corrections, a squash with younger updates in flight,
+two banks in one cycle, and an injection for a stopped bank), and a
+one-credit phase in ``bank_rate``. All twelve runs take about 16 s. With the
+same draw (commit ``41c4d82``):
+
+==========  ============  ============  ================
+Level       All, before   All, after    Control, after
+==========  ============  ============  ================
+ere         21 of 30      29 of 30      19 of 20
+ere_bank    22 of 30      26 of 30      19 of 20
+==========  ============  ============  ================
+
+The bank's four survivors were read in the mutated netlists. The root clock
+gate's enable stuck at 1 only keeps a stopped bank's clock running, which no
+port shows. ``state[3]`` stuck at 0 in the ``REC_DECIDE`` compare cannot
+change it, because the only state with bit 3 set is not compared there. The
+row counter's bit 0 stuck at 1 acts only after the row count has passed the
+last row, when nothing reads it. The alignment sticky term at shifts of 26
+to 31 is covered by the round bit, so the rounded result is the same.
+
+A probe written while adding the error phases found an RTL fault: an
+injection armed for an inactive bank was lost, because the arm pulse met the
+bank's stopped clock, and ``INJECT.ARM`` then stayed set. The arm pulse now
+waits until the bank is active, and the ``errors`` run checks it (commit
+``41c4d82``). Coverage and gate simulation have not been run yet.

@@ -9,34 +9,57 @@ arbiter, flush, APB registers) and the bank partition `ere_bank` (input FIFO,
 read-modify-write pipeline over nine 256x34 SRAMs, eight FP32 lanes,
 parity-sharing protection), hardened once and placed six times.
 
-![Placed bank partition](runs/ere_bank_place.png)
+![Placed top with six banks, coloured by module](runs/ere_place.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the port and register
-behaviour is [doc/interface.rst](doc/interface.rst), and the review findings
-with their tests are in [doc/design_review.rst](doc/design_review.rst).
+behaviour is [doc/interface.rst](doc/interface.rst), the review findings with
+their tests are in [doc/design_review.rst](doc/design_review.rst), and the
+floorplans, constraints, protocol models and integration notes are beside
+them in `doc/`. Run records are in [runs/](runs/runs.rst).
 
 ## Status
 
 The design is **not signed off**. The RTL, the reference model, the
-testbench and both protocol models are complete; both levels are synthesized
-and placed. Clock tree, routing, GDS and a whole `signoff run` are still to
-come. Open items stand in `signoff/pending`.
+testbench and both protocol models are complete. Both levels are synthesized
+and placed at 1.25 ns on their designed floorplans. Clock tree, hold repair,
+routing, GDS, the hand-off views and a whole `signoff run` are still to come,
+so most sign-off checks have not run. RTL freeze has not been declared.
+
+`BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
+(48,733 with the twelve-entry FIFO that six banks need for the ingress rate)
+against the plan's 25,000, so six banks (about 310,000 cells and 54 SRAMs in
+all) lie nearest the planned 218,000. See
+[runs/first_synthesis.rst](runs/first_synthesis.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff --only bench`, ere, 314d2ea |
+| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff --only bench`, ere, 41c4d82 |
 | One bank | at least 0.495 updates/cycle | 0.5000 | same |
 | One hot row | at least 0.33 updates/cycle | 0.3333 | same |
-| Ingress to SRAM write-back | at most 12 cycles | 10 (by construction; no script yet) | design |
-| Accumulate loop | at most 3 cycles | 3 (by construction; no script yet) | design |
-| Bank synthesized cells (plan 25,000) | `size` at most 75,000 | 44,889 | synthesis, c49cfb5 |
-| Top synthesized own cells (plan 18,000) | `size` at most 54,000 | 17,997 | synthesis, c49cfb5 |
-| SLVT share, each level | at most 35% | 0% after synthesis | `make check-cells`, c49cfb5 |
-| Approved cell list | no other cell | clean after synthesis | `make check-cells`, c49cfb5 |
-| Bank placed setup slack at SS | about -62 ps or better | see runs/ | `make place-bank` |
-| Top placed setup slack at SS | about -62 ps or better | open | `make place-top` |
-| Mutants caught (top, all) | at least 26 of 30 | 21 of 30 | `signoff --only mutants`, 314d2ea |
-| Setup and hold, IR drop, DRC, LVS | the specification's | not run yet | |
+| Bench runs (12) at both levels | pass | pass | same, and ere_bank |
+| Mutants caught, all modules | at least 26 of 30 | top 29, bank 26 | `signoff --only mutants`, 41c4d82 |
+| Mutants caught, control logic | at least 14 of 20 | top 19, bank 19 | same |
+| Protocol models | no error | 6 runs, none | `make model`, 7b36700 |
+| Ingress to SRAM write-back | at most 12 cycles | 10 by the pipeline plan; no script yet | |
+| Accumulate loop | at most 3 cycles | 3 by the pipeline plan; no script yet | |
+| Approved cell list, synthesized netlists | no other cell | clean | `make check-cells`, 41c4d82 |
+| SLVT share, synthesized netlists | at most 35% | 0% | same |
+| Bank placed setup slack at SS (ideal clocks) | about -62 ps or better | +13.5 ps, 48.1% utilization | `make place-bank`, bd3591a |
+| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +183.1 ps | `make place-top`, bd3591a |
+| Top outline | about 1.6:1, channels at most 12 um | 475.2 x 291.6 um (1.63), 11.52 um | `make check-floorplan`, bd3591a |
+| Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | CI, bd3591a |
+| Setup and hold with parasitics, IR drop, DRC, LVS, equivalence, coverage | the specification's | not run yet | |
+
+The figures for placement are from placement parasitics with ideal clocks;
+the SRAM's Liberty is typical-only, so timing through it is an estimate.
+
+Known weaknesses: the protocol model's rule for an upset that lands in a
+block while its rebuild pass reads it (a third error in one block) has not
+been checked against the RTL, and no test makes that case; the lane computes
+an A1 copy of the old sum that the bank does not use (256 flops a bank); the
+scan chains have not been shifted in simulation; the top's unit tests that
+ran against a behavioural stand-in of the bank are not kept, because the
+project carries no stand-in.
 
 ## Building and testing
 
@@ -54,7 +77,7 @@ four-state reset check, `signoff run --only lock,design,bench,mutants` at both
 levels, the approved-cell and SLVT checks on both synthesized netlists, the
 bank through placement with `signoff run --early` on its placed database,
 `--early` on the top's synthesized netlist, and the floorplan and scan target
-check. Other targets:
+check. A clean run takes about 45 minutes on this machine. Other targets:
 
 | Target | What it does |
 |---|---|
