@@ -57,7 +57,12 @@ Known weaknesses: the protocol model's rule for an upset that lands in a
 block while its rebuild pass reads it (a third error in one block) has not
 been checked against the RTL, and no test makes that case; the lane computes
 an A1 copy of the old sum that the bank does not use (256 flops a bank); the
-scan chains have not been shifted in simulation; the top's unit tests that
+scan chains have not been shifted in simulation; synthesis flattens the
+eviction bus's OR chain into one OR gate a bit near the middle of the spine,
+so 891 nets cross the keep-out's column against the 667 the spine was sized
+for (one global-route overflow so far), and the chain should be kept per
+column; with the bank widened for the 1.6:1 top, lanes 0, 3, 5 and 7 sit
+beside their SRAMs rather than above them; the top's unit tests that
 ran against a behavioural stand-in of the bank are not kept, because the
 project carries no stand-in.
 
