@@ -42,7 +42,7 @@ all) lie nearest the planned 218,000. See
 | Protocol models | no error | 6 runs, none | `make model`, 7b36700 |
 | Ingress to SRAM write-back | at most 12 cycles | 10 by the pipeline plan; no script yet | |
 | Accumulate loop | at most 3 cycles | 3 by the pipeline plan; no script yet | |
-| Approved cell list, synthesized netlists | no other cell | clean | `make check-cells`, 41c4d82 |
+| Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
 | Bank placed setup slack at SS (ideal clocks) | about -62 ps or better | +13.5 ps, 48.1% utilization | `make place-bank`, bd3591a |
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +183.1 ps | `make place-top`, bd3591a |
@@ -82,7 +82,7 @@ four-state reset check, `signoff run --only lock,design,bench,mutants` at both
 levels, the approved-cell and SLVT checks on both synthesized netlists, the
 bank through placement with `signoff run --early` on its placed database,
 `--early` on the top's synthesized netlist, and the floorplan and scan target
-check. A clean run takes about 45 minutes on this machine. Other targets:
+check. A clean run took 35 minutes on this machine (commit bd3591a). Other targets:
 
 | Target | What it does |
 |---|---|
