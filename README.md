@@ -11,11 +11,12 @@ parity-sharing protection), hardened once and placed six times.
 
 ![Placed top with six banks, coloured by module](runs/ere_place.png)
 
-The specification is [doc/spec.rst](doc/spec.rst), the port and register
-behaviour is [doc/interface.rst](doc/interface.rst), the review findings with
-their tests are in [doc/design_review.rst](doc/design_review.rst), and the
-floorplans, constraints, protocol models and integration notes are beside
-them in `doc/`. Run records are in [runs/](runs/runs.rst).
+The design is described in
+[Embedding-gradient reduce engine: specification](doc/spec.rst), its ports and
+registers in [Interface of the reduce engine](doc/interface.rst), and the
+review findings with their tests in [Design review](doc/design_review.rst).
+The floorplans, constraints, protocol models and integration notes are beside
+them in `doc/`, and the run records in [Runs](runs/runs.rst).
 
 ## Status
 
@@ -28,8 +29,7 @@ so most sign-off checks have not run. RTL freeze has not been declared.
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (48,733 with the twelve-entry FIFO that six banks need for the ingress rate)
 against the plan's 25,000, so six banks (about 310,000 cells and 54 SRAMs in
-all) lie nearest the planned 218,000. See
-[runs/first_synthesis.rst](runs/first_synthesis.rst).
+all) lie nearest the planned 218,000. The run record *First synthesis and the bank count* gives the figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
