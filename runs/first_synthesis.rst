@@ -38,5 +38,6 @@ Six banks lie nearest the 218,000 of the plan, so ``BANKS`` is 6 from commit
 ``1cf50ac`` on, with 54 SRAMs. The total is still 32% above the plan. No
 function was cut or added to move it.
 
-After the input FIFO grew to twelve entries (``fifo_depth.rst``), the bank is
+After the input FIFO grew to twelve entries (see *Input FIFO depth at six
+banks*), the bank is
 48,733 cells (7,280 flops) and the top 17,989, about 310,000 in all.
