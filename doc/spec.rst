@@ -177,8 +177,10 @@ in reset, and no register sees a port change at an arbitrary time (second
 review, case 1). In scan shift the synchronizer is bypassed by a multiplexer
 on ``scan_en``. The six synchronizer flops are kept out of the scan chains.
 
-The core reset reaches each bank as ``rst_n`` through one register per bank,
-so a bank leaves reset one cycle after the top.
+The core reset reaches each bank as ``rst_n`` through one register per bank
+at the top and the bank's own pin register, so a bank leaves reset two cycles
+after the top, and its initialization ends 257 cycles after ``rst_n`` rises.
+The top ignores the banks' outputs while they are still in reset.
 
 Bank partition
 --------------
