@@ -318,6 +318,13 @@ counter advances only when a sweep read has passed stage C with no parity
 error; after a recovery the sweep restarts at the failing bucket, so every
 row is drained with corrected data before ``ctl_flush_done`` (DR-14).
 
+The sweep writes the key word of every bucket, empty ones included, so an
+armed key-SRAM injection is used by the first sweep step. Updates wait while a
+sweep runs or is still in flight, because a sweep does not write the lane
+words that a forwarded update would read, and a ``ctl_flush`` that arrives
+during a sweep is ignored. ``ctl_flush_done`` is a level: the last sweep has
+finished and the pipeline, eviction buffer and output register are empty.
+
 Arithmetic lanes
 ~~~~~~~~~~~~~~~~
 
@@ -381,6 +388,14 @@ counts the words with bad parity.
 
 Corrections are written before lost rows are cleared, so a corrected key
 word can never make a lost row valid again.
+
+The recovery first reads all 32 rows, then writes each correction (four
+cycles each), and only if an SRAM lost rows makes a second pass that empties
+those rows and accumulates the rebuilt check bits. An injection is not applied
+to a correction write in a block that will be rebuilt, since the rebuild
+would absorb the flipped bit. A lost event names the lowest SRAM with a bad
+word in that row, and a lane syndrome that names position 39 (the lane's
+absent 33rd data bit) counts as naming no data position.
 
 The squashed updates then issue again from the FIFO, which still holds them,
 and an interrupted sweep restarts at its failing bucket.
