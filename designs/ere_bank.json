@@ -31,6 +31,7 @@
       "rtl/ere_reset_sync.sv",
       "rtl/ere_ingress.sv",
       "rtl/ere_distributor.sv",
+      "rtl/ere_row_merge.sv",
       "rtl/ere_egress.sv",
       "rtl/ere_flush.sv",
       "rtl/ere_core_regs.sv",

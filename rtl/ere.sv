@@ -276,6 +276,42 @@ module ere
     .bus_empty(bus_empty)
   );
 
+  // Eviction rows, merged column by column from west to east. Column c holds
+  // bank c in the south row and bank c + COLUMNS in the north row.
+  localparam int COLUMNS = (BANKS + 1) / 2;
+
+  logic [COLUMNS-1:0][KEY_BITS-1:0] merged_key;
+  logic [COLUMNS-1:0][SUM_BITS-1:0] merged_sum;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
+    localparam bit NORTH = c + COLUMNS < BANKS;
+    localparam bit WEST = c > 0;
+    localparam int WAYS = 1 + int'(NORTH) + int'(WEST);
+
+    logic [WAYS-1:0][KEY_BITS-1:0] row_key;
+    logic [WAYS-1:0][SUM_BITS-1:0] row_sum;
+
+    assign row_key[0] = evt_key[c];
+    assign row_sum[0] = evt_sum[c];
+    if (NORTH) begin : gen_north
+      assign row_key[1] = evt_key[c + COLUMNS];
+      assign row_sum[1] = evt_sum[c + COLUMNS];
+    end
+    if (WEST) begin : gen_west
+      assign row_key[WAYS-1] = merged_key[c - 1];
+      assign row_sum[WAYS-1] = merged_sum[c - 1];
+    end
+
+    ere_row_merge #(
+      .WAYS(WAYS)
+    ) u_merge (
+      .row_key(row_key),
+      .row_sum(row_sum),
+      .merged_key(merged_key[c]),
+      .merged_sum(merged_sum[c])
+    );
+  end
+
   // Egress
   ere_egress #(
     .BANKS(BANKS),
@@ -286,8 +322,8 @@ module ere
     .link_rst_n(link_reset_n),
     .evt_avail(evt_avail & {BANKS{bank_live_q}}),
     .evt_grant(evt_grant),
-    .evt_key(evt_key),
-    .evt_sum(evt_sum),
+    .row_key(merged_key[COLUMNS-1]),
+    .row_sum(merged_sum[COLUMNS-1]),
     .owner_map(owner_map),
     .owner_shift(owner_shift),
     .eg_valid(eg_valid),

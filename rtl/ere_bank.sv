@@ -568,10 +568,7 @@ module ere_bank
     logic [31:0]          result;
     logic [WORD_BITS-1:0] result_word;
     logic [WORD_BITS-1:0] write_word;
-    // The replaced sums come from the bank's own mux, because a miss gives
-    // the lane +0 as its operand
     // verilator lint_off UNUSEDSIGNAL
-    logic [31:0]          operand;
     logic                 result_valid;
     // verilator lint_on UNUSEDSIGNAL
 
@@ -593,7 +590,6 @@ module ere_bank
       .c_operand_sel(c_operand_sel),
       .c_sram_sum(c_sum[32*i +: 32]),
       .c_grad(c_grad[16*i +: 16]),
-      .a1_old_sum(operand),
       .a3_sum(result),
       .a3_valid(result_valid),
       .w_sum(lane_w_sum[32*i +: 32])

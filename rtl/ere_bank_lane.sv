@@ -10,7 +10,6 @@ module ere_bank_lane (
   input  logic [1:0]  c_operand_sel,
   input  logic [31:0] c_sram_sum,
   input  logic [15:0] c_grad,
-  output logic [31:0] a1_old_sum,
   output logic [31:0] a3_sum,
   output logic        a3_valid,
   output logic [31:0] w_sum
@@ -161,7 +160,6 @@ module ere_bank_lane (
 
   always_ff @(posedge clk) begin
     if (c_valid) begin
-      a1_old_sum <= operand;
       a1_large_mantissa <= sum_larger ? sum_mantissa : {grad_mantissa, 16'd0};
       a1_small_field <= sum_larger ? grad_aligned : sum_aligned;
       a1_exponent <= sum_larger ? sum_exponent : grad_exponent;

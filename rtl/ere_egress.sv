@@ -1,6 +1,6 @@
 // Egress: a round-robin arbiter that counts ready rows per bank and grants
 // one bank per cycle while it can reserve a staging entry, the six-entry
-// staging queue fed by the OR of all eviction buses three edges after the
+// staging queue fed by the merged eviction row three edges after the
 // grant, the owner-map lookup as a row enters, and the output register that
 // sends while the link holds a credit. Only the credit count and the credit
 // input register are on the link reset, and everything else is on the core
@@ -18,8 +18,8 @@ module ere_egress
   // Banks
   input  logic [BANKS-1:0]                      evt_avail,
   output logic [BANKS-1:0]                      evt_grant,
-  input  logic [BANKS-1:0][KEY_BITS-1:0]        evt_key,
-  input  logic [BANKS-1:0][SUM_BITS-1:0]        evt_sum,
+  input  logic [KEY_BITS-1:0]                   row_key,
+  input  logic [SUM_BITS-1:0]                   row_sum,
 
   // Owner map
   input  logic [63:0][2:0]                      owner_map,
@@ -61,8 +61,6 @@ module ere_egress
   logic [2:0]                pkg_q [DEPTH];
   logic                      write;
   logic                      pop;
-  logic [KEY_BITS-1:0]       row_key;
-  logic [SUM_BITS-1:0]       row_sum;
   logic [KEY_BITS-1:0]       owner_index;
   logic [2:0]                row_pkg;
 
@@ -132,16 +130,6 @@ module ere_egress
   end
 
   assign evt_grant = grant_q;
-
-  // OR chain of the eviction buses
-  always_comb begin
-    row_key = '0;
-    row_sum = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      row_key = row_key | evt_key[b];
-      row_sum = row_sum | evt_sum[b];
-    end
-  end
 
   // Owner map lookup as the row enters
   assign owner_index = row_key >> owner_shift;

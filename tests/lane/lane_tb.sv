@@ -6,7 +6,6 @@ module lane_tb;
   logic [1:0]  c_operand_sel;
   logic [31:0] c_sram_sum;
   logic [15:0] c_grad;
-  logic [31:0] a1_old_sum;
   logic [31:0] a3_sum;
   logic        a3_valid;
   logic [31:0] w_sum;
@@ -17,7 +16,6 @@ module lane_tb;
     .c_operand_sel(c_operand_sel),
     .c_sram_sum(c_sram_sum),
     .c_grad(c_grad),
-    .a1_old_sum(a1_old_sum),
     .a3_sum(a3_sum),
     .a3_valid(a3_valid),
     .w_sum(w_sum)
@@ -29,25 +27,21 @@ module lane_tb;
     forever #1 clk = ~clk;
   end
 
-  // Expected values travel beside the operation, one slot per stage (1 A1,
-  // 3 A3, 4 W). The last slot of a vector decides whether it passed.
+  // Expected values travel beside the operation, one slot per stage (3 A3,
+  // 4 W). The last slot of a vector decides whether it passed.
   int          c_index;
-  logic [31:0] c_old_sum;
   logic [31:0] c_result;
   logic        pipe_valid [1:4];
   int          pipe_index [1:4];
-  logic [31:0] pipe_old_sum [1:4];
   logic [31:0] pipe_result [1:4];
 
   always_ff @(posedge clk) begin
     pipe_valid[1] <= c_valid;
     pipe_index[1] <= c_index;
-    pipe_old_sum[1] <= c_old_sum;
     pipe_result[1] <= c_result;
     for (int stage = 2; stage <= 4; stage++) begin
       pipe_valid[stage] <= pipe_valid[stage - 1];
       pipe_index[stage] <= pipe_index[stage - 1];
-      pipe_old_sum[stage] <= pipe_old_sum[stage - 1];
       pipe_result[stage] <= pipe_result[stage - 1];
     end
   end
@@ -73,9 +67,6 @@ module lane_tb;
 
   always @(negedge clk) begin
     if (checking != 0) begin
-      if (pipe_valid[1] && a1_old_sum !== pipe_old_sum[1]) begin
-        fail(pipe_index[1], "a1_old_sum", a1_old_sum, pipe_old_sum[1]);
-      end
       if (a3_valid !== pipe_valid[3]) begin
         fail(pipe_index[3], "a3_valid", {31'd0, a3_valid}, {31'd0, pipe_valid[3]});
       end
@@ -153,7 +144,6 @@ module lane_tb;
       c_sram_sum = sram_sum;
       c_grad = grad;
       c_index = vectors;
-      c_old_sum = old_sum;
       c_result = result;
       vectors++;
     end

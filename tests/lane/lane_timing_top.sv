@@ -5,7 +5,6 @@ module lane_timing_top (
   input  logic [1:0]  c_operand_sel_next,
   input  logic [31:0] c_sram_sum_next,
   input  logic [15:0] c_grad_next,
-  output logic [31:0] a1_old_sum,
   output logic [31:0] a3_sum,
   output logic        a3_valid,
   output logic [31:0] w_sum
@@ -29,7 +28,6 @@ module lane_timing_top (
     .c_operand_sel(c_operand_sel),
     .c_sram_sum(c_sram_sum),
     .c_grad(c_grad),
-    .a1_old_sum(a1_old_sum),
     .a3_sum(a3_sum),
     .a3_valid(a3_valid),
     .w_sum(w_sum)
