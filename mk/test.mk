@@ -19,10 +19,10 @@ test-bank:
 test-xprop:
 	bash tests/xprop/run.sh
 
-# The bench on the RTL and its mutants, at each level
+# The bench on the RTL, its coverage and its mutants, at each level
 signoff-function:
-	signoff run signoff/ere.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function-ere
-	signoff run signoff/ere_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function-ere_bank
+	signoff run signoff/ere.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function-ere
+	signoff run signoff/ere_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function-ere_bank
 
 # Constraints and taps before routing: the placed bank, the synthesized top
 early-bank: $(BANK_PNR)/4_place.odb

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/ere/results/asap7/ere/base/1_2_yosys.v"
-odb = "build/ere/results/asap7/ere/base/6_final.odb"
-gds = "build/ere/results/asap7/ere/base/6_final.gds"
+odb = "build/ere/pnr/final.odb"
+gds = "build/ere/pnr/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ model = ["sim/fakeram7_256x34.v"]
 [[macro]]
 name = "ere_bank"
 lef = "build/ere_bank/views/ere_bank.lef"
-gds = "build/ere_bank/results/asap7/ere_bank/base/6_final.gds"
+gds = "build/ere_bank/pnr/final.gds"
 lib = { slow = "build/ere_bank/views/ere_bank_slow.lib", typical = "build/ere_bank/views/ere_bank_typical.lib", fast = "build/ere_bank/views/ere_bank_fast.lib" }
 
 # Reset ports
@@ -66,3 +66,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the four top chains and the clock gates' test enables are added after synthesis; the RTL ties the top's scan_out bits low"
+
+[[coverage.exclude]]
+module = "ere_bank_protect"
+text = ["end else if (|uncorrectable) begin"]
+reason = "A squash comes only from a stored word with bad parity, and no write reaches that word before the recovery scan reads it again, so the scan always finds a bad word."

@@ -4,8 +4,8 @@ design = "designs/ere_bank.json"
 
 [files]
 synth = "build/ere_bank/results/asap7/ere_bank/base/1_2_yosys.v"
-odb = "build/ere_bank/results/asap7/ere_bank/base/6_final.odb"
-gds = "build/ere_bank/results/asap7/ere_bank/base/6_final.gds"
+odb = "build/ere_bank/pnr/final.odb"
+gds = "build/ere_bank/pnr/final.gds"
 
 [[mode]]
 name = "func"
@@ -56,3 +56,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the four chains and the clock gates' test enables are added after synthesis; the RTL ties scan_out low"
+
+[[coverage.exclude]]
+module = "ere_bank_protect"
+text = ["end else if (|uncorrectable) begin"]
+reason = "A squash comes only from a stored word with bad parity, and no write reaches that word before the recovery scan reads it again, so the scan always finds a bad word."

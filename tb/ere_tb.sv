@@ -1144,6 +1144,153 @@ module ere_tb;
     u_adapter.return_delay = 1;
     wait_drained(20);
     reg_expect(REG_CREDITS, egress_credits, "CREDITS after the link reset");
+
+    link_reset_streaming();
+    apb_cut_reads();
+    short_core_reset();
+    apb_then_core_reset();
+    scan_reset_bypass();
+  endtask
+
+  // Link reset while a flush streams rows out, so the egress register holds
+  // a beat as the port closes. The beat must leave once the link is back.
+  task automatic link_reset_streaming();
+    longint unsigned beats;
+    int unsigned waited;
+    make_pool(800);
+    push_each();
+    wait_drained(30);
+    reg_write(REG_CONTROL, 32'd1);
+    beats = u_adapter.beats;
+    waited = 0;
+    while (u_adapter.beats < beats + 40 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    $display("link reset while a flush streams, %0d rows sent", u_adapter.beats - beats);
+    u_adapter.link_reset(3, core_period * 0.41);
+    wait_flush_done();
+    while (u_adapter.owed() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(8);
+    reg_expect(REG_CREDITS, egress_credits, "CREDITS after a link reset in a flush");
+  endtask
+
+  // APB reset at each point of a core-side read's handshake, with a read
+  // of ID in the first cycle after it. A core-side read after that must get
+  // its own answer, never the acknowledge of the read that was cut.
+  task automatic apb_cut_reads();
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic error;
+    logic first_error;
+    logic abandoned;
+    for (int delay = 0; delay < 5; delay++) begin
+      fork
+        u_apb.transfer(1'b0, REG_OWNER_MAP + 12'(4 * (16 + delay)), 32'd0, 1'b0, data, error, abandoned);
+      join_none
+      @(posedge apb_psel);
+      wait_apb_cycles(delay);
+      u_apb.reset_pulse(2, apb_period * 0.33, first_data, first_error);
+      if (!abandoned && (error || data != 32'(delay))) begin
+        fail($sformatf("read cut by an APB reset after %0d cycles: pslverr %b, data %08h", delay, error,
+                       data));
+      end
+      if (first_error || first_data != ID_VALUE) begin
+        fail($sformatf("ID after an APB reset cut a read: pslverr %b, data %08h", first_error,
+                       first_data));
+      end
+      reg_expect(REG_OWNER_MAP + 12'(4 * delay), 32'(delay),
+                 $sformatf("OWNER_MAP[%0d] after an APB reset cut a read", delay));
+    end
+  endtask
+
+  // A core reset of eight cycles while a core-side read waits for its
+  // acknowledge. The core is out of reset before the APB side drops the
+  // request, so it acknowledges the old request again, and the next access
+  // must not take that acknowledge.
+  task automatic short_core_reset();
+    logic [31:0] data;
+    logic error;
+    logic abandoned;
+    fork
+      u_apb.transfer(1'b0, REG_OWNER_SHIFT, 32'd0, 1'b0, data, error, abandoned);
+    join_none
+    @(posedge apb_psel);
+    @(posedge apb_clk);
+    core_reset(7, core_period * 0.37);
+    wait (!u_apb.busy);
+    if (!error || abandoned) begin
+      fail("a core-side read cut by a short core reset ended without pslverr");
+    end
+    reg_expect(REG_OWNER_SHIFT, 32'd0, "OWNER_SHIFT in the access after a short core reset");
+    wait_init();
+  endtask
+
+  // APB reset, then a core-side read set up in the first cycle after it,
+  // which waits while the APB side makes sure no old acknowledge is left.
+  // The core enters reset during that wait, and the read must end with
+  // pslverr.
+  task automatic apb_then_core_reset();
+    logic [31:0] data;
+    logic error;
+    logic abandoned;
+    @(posedge apb_clk);
+    #(apb_period * 0.33);
+    u_apb.rst_n = 1'b0;
+    wait_apb_cycles(3);
+    #(apb_period * 0.33);
+    u_apb.rst_n = 1'b1;
+    fork
+      u_apb.transfer(1'b0, REG_STATUS, 32'd0, 1'b1, data, error, abandoned);
+    join_none
+    wait_apb_cycles(2);
+    core_reset(20, core_period * 0.37);
+    wait (!u_apb.busy);
+    if (!error || abandoned) begin
+      fail("a core-side read waiting at a core reset ended without pslverr");
+    end
+    wait_init();
+    reg_expect(REG_STATUS, 32'h1, "STATUS after an APB reset and a core reset");
+  endtask
+
+  // In scan shift every reset synchronizer is bypassed, so the ports close
+  // as the reset ports fall instead of two edges later. The resets stay low
+  // well past the end of scan_en, so the logic is then reset through the
+  // synchronizers as usual.
+  task automatic scan_reset_bypass();
+    wait_drained(20);
+    while (u_adapter.owed() > 0) begin
+      @(posedge core_clk);
+    end
+    @(posedge core_clk);
+    if (in0_ready !== 1'b1 || in1_ready !== 1'b1) begin
+      fail("ingress closed before the scan-mode reset");
+    end
+    #(core_period * 0.3);
+    scan_en = 1'b1;
+    core_rst_n = 1'b0;
+    u_adapter.eg_rst_n = 1'b0;
+    u_apb.rst_n = 1'b0;
+    #(core_period * 0.1);
+    if (in0_ready !== 1'b0 || in1_ready !== 1'b0) begin
+      fail("ingress still ready in scan shift after core_rst_n fell");
+    end
+    wait_cycles(4);
+    scan_en = 1'b0;
+    wait_cycles(12);
+
+    @(posedge apb_clk);
+    #(apb_period * 0.3);
+    u_apb.rst_n = 1'b1;
+    wait_apb_cycles(3);
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b1;
+    u_adapter.eg_rst_n = 1'b1;
+    wait_init();
+    reg_expect(REG_CREDITS, egress_credits, "CREDITS after the scan-mode reset");
   endtask
 
   // Single and double errors placed with INJECT in key and lane words
@@ -1358,6 +1505,189 @@ module ere_tb;
     protect_two_banks(0, banks - 1);
     protect_two_banks(1 + $urandom_range(banks - 3), -1);
     protect_stopped_bank(1);
+    protect_drain_flip($urandom_range(banks - 1));
+    protect_held_flip($urandom_range(banks - 1));
+    protect_armed_in_rebuild($urandom_range(banks - 1));
+  endtask
+
+  // Three different rows of one block
+  function automatic void pick_rows(input int block, output int buckets [3]);
+    int offsets [$];
+    for (int offset = 0; offset < 32; offset++) begin
+      offsets.push_back(offset);
+    end
+    offsets.shuffle();
+    for (int i = 0; i < 3; i++) begin
+      buckets[i] = 32 * block + offsets[i];
+    end
+  endfunction
+
+  // Two bad words in one SRAM of a block, then a read of the first with an
+  // older update of the same block one issue slot ahead of it. That update
+  // is past stage C at the squash, so its write, flipped by a third
+  // injection into the same SRAM, lands while the recovery drains the
+  // pipeline. The scan must count it with the other two and lose all three
+  // rows, and the rebuilt check bits must correct a later flip.
+  task automatic protect_drain_flip(input int bank);
+    logic [31:0] keys [3];
+    int buckets [3];
+    int bits [4];
+    int sram;
+    int lowest;
+
+    sram = $urandom_range(8);
+    pick_rows($urandom_range(7), buckets);
+    for (int i = 0; i < 3; i++) begin
+      keys[i] = key_in(bank, buckets[i], all_banks);
+      push(i % 2, keys[i], random_grad());
+    end
+    for (int i = 0; i < 4; i++) begin
+      bits[i] = $urandom_range(sram == 0 ? 33 : 32);
+    end
+    wait_drained(60);
+    for (int i = 0; i < 2; i++) begin
+      inject(bank, sram, bits[i]);
+      push(i % 2, keys[i], random_grad());
+      wait_register(REG_INJECT, inject_used(bank, sram, bits[i]), "INJECT before a flip in the drain");
+    end
+    $display("drain flip: bank %0d SRAM %0d, rows %0d and %0d bad, row %0d written in the drain", bank,
+             sram, buckets[0], buckets[1], buckets[2]);
+
+    // both taken in one cycle, where stream 0 is the older
+    inject(bank, sram, bits[2]);
+    u_scoreboard.lose(bank, buckets[0]);
+    u_scoreboard.lose(bank, buckets[1]);
+    u_in0.push(keys[2], random_grad());
+    u_in1.push(keys[0], random_grad());
+    wait_drained(60);
+    u_scoreboard.lose(bank, buckets[2]);
+    wait_register(REG_ERR_LOST, 32'd3, "ERR_LOST after a third bad word written in the drain");
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after a third bad word written in the drain");
+    reg_expect(REG_INJECT, inject_used(bank, sram, bits[2]), "INJECT after a flip in the drain");
+    lowest = buckets[0] < buckets[1] ? buckets[0] : buckets[1];
+    lowest = buckets[2] < lowest ? buckets[2] : lowest;
+    reg_expect(REG_ERR_LOG, log_entry(1'b1, bank, sram, lowest), "ERR_LOG after a flip in the drain");
+    reg_write(REG_ERR_LOST, 32'd0);
+    reg_write(REG_ERR_LOG, 32'd0);
+
+    inject(bank, sram, bits[3]);
+    push(0, keys[1], random_grad());
+    wait_register(REG_INJECT, inject_used(bank, sram, bits[3]), "INJECT after the drain flip's rebuild");
+    push(0, keys[1], random_grad());
+    wait_drained(60);
+    wait_register(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED in a block rebuilt after a flip in the drain");
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST in a block rebuilt after a flip in the drain");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, sram, buckets[1]),
+               "ERR_LOG in a block rebuilt after a flip in the drain");
+    clear_errors();
+  endtask
+
+  // An injection armed before a recovery that corrects a word of the armed
+  // SRAM and loses rows in another. The correction is written clean, since
+  // the rebuild would take a flip there into the check bits, and the flip
+  // goes to the first update written after the recovery: the squashed one,
+  // replayed into its emptied row.
+  task automatic protect_held_flip(input int bank);
+    logic [31:0] keys [3];
+    int buckets [3];
+    int srams [3];
+    int sram;
+    int other;
+    int bit_index;
+
+    sram = $urandom_range(8);
+    other = (sram + 1 + $urandom_range(7)) % 9;
+    srams = '{sram, sram, other};
+    pick_rows($urandom_range(7), buckets);
+    for (int i = 0; i < 3; i++) begin
+      keys[i] = key_in(bank, buckets[i], all_banks);
+      push(i % 2, keys[i], random_grad());
+    end
+    wait_drained(60);
+    for (int i = 0; i < 3; i++) begin
+      bit_index = $urandom_range(srams[i] == 0 ? 33 : 32);
+      inject(bank, srams[i], bit_index);
+      push(i % 2, keys[i], random_grad());
+      wait_register(REG_INJECT, inject_used(bank, srams[i], bit_index), "INJECT before a held flip");
+    end
+    $display("held flip: bank %0d, SRAM %0d loses rows %0d and %0d, SRAM %0d corrects row %0d", bank,
+             sram, buckets[0], buckets[1], other, buckets[2]);
+
+    bit_index = $urandom_range(other == 0 ? 33 : 32);
+    inject(bank, other, bit_index);
+    u_scoreboard.lose(bank, buckets[0]);
+    u_scoreboard.lose(bank, buckets[1]);
+    push(0, keys[0], random_grad());
+    wait_drained(60);
+    wait_register(REG_ERR_LOST, 32'd2, "ERR_LOST after a recovery with a held flip");
+    reg_expect(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED after a recovery with a held flip");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, bank, other, buckets[2]),
+               "ERR_LOG after a recovery with a held flip");
+    reg_expect(REG_INJECT, inject_used(bank, other, bit_index), "INJECT after the replayed update");
+    update(keys[0]);
+    wait_register(REG_ERR_CORRECTED, 32'd2, "ERR_CORRECTED after reading the replayed update's flip");
+    reg_expect(REG_ERR_LOST, 32'd2, "ERR_LOST after reading the replayed update's flip");
+    clear_errors();
+  endtask
+
+  // An injection armed while a recovery empties and rebuilds a block, timed
+  // from the interrupt of the first lost row, which is row 0 of the block so
+  // that the pass still has most of its rows to read. The pass writes only
+  // emptied rows, which take no flip, so the replayed update must take it
+  // and the rebuilt check bits must then correct it.
+  task automatic protect_armed_in_rebuild(input int bank);
+    logic [31:0] keys [2];
+    int buckets [2];
+    int sram;
+    int target;
+    int bit_index;
+    int waited;
+    longint unsigned raised;
+
+    sram = $urandom_range(8);
+    target = $urandom_range(8);
+    buckets[0] = 32 * $urandom_range(7);
+    buckets[1] = buckets[0] + 31;
+    for (int i = 0; i < 2; i++) begin
+      keys[i] = key_in(bank, buckets[i], all_banks);
+      push(i % 2, keys[i], random_grad());
+    end
+    wait_drained(60);
+    for (int i = 0; i < 2; i++) begin
+      bit_index = $urandom_range(sram == 0 ? 33 : 32);
+      inject(bank, sram, bit_index);
+      push(i % 2, keys[i], random_grad());
+      wait_register(REG_INJECT, inject_used(bank, sram, bit_index), "INJECT before a rebuild pass");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    expect_irq(1'b0, "before a rebuild pass");
+
+    u_scoreboard.lose(bank, buckets[0]);
+    u_scoreboard.lose(bank, buckets[1]);
+    push(0, keys[0], random_grad());
+    waited = 0;
+    while (apb_irq !== 1'b1 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (apb_irq !== 1'b1) begin
+      fail("no interrupt for the first lost row of a rebuild pass");
+    end
+    raised = now();
+    bit_index = $urandom_range(target == 0 ? 33 : 32);
+    inject(bank, target, bit_index);
+    $display("rebuild pass in bank %0d: update taken at cycle %0d, LOST interrupt at %0d, INJECT written by %0d",
+             bank, u_scoreboard.last_taken[0], raised, now());
+    wait_drained(60);
+    wait_register(REG_ERR_LOST, 32'd2, "ERR_LOST after a rebuild pass with an injection armed");
+    reg_expect(REG_ERR_CORRECTED, 32'd0, "ERR_CORRECTED after a rebuild pass with an injection armed");
+    reg_expect(REG_INJECT, inject_used(bank, target, bit_index), "INJECT armed during a rebuild pass");
+    update(keys[0]);
+    wait_register(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED for a flip armed during a rebuild pass");
+    reg_expect(REG_ERR_LOG, log_entry(1'b1, bank, sram, buckets[0]),
+               "ERR_LOG after a flip armed during a rebuild pass");
+    clear_errors();
+    reg_write(REG_IRQ_ENABLE, 32'h3);
   endtask
 
   // An injection armed while its bank is inactive waits, and flips the first
