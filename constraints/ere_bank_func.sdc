@@ -26,13 +26,13 @@ set core [at_mean_arrival core_clk]
 
 # core_clk: update buses from the broadcast register at the top's west end
 set update_inputs [get_ports {upd0_valid upd0_key[*] upd0_bucket[*] upd0_grad[*] upd1_valid upd1_key[*] upd1_bucket[*] upd1_grad[*] upd1_first}]
-set_input_delay {*}$core -max 800 $update_inputs
+set_input_delay {*}$core -max 650 $update_inputs
 set_input_delay {*}$core -min 0 $update_inputs
 set_output_delay {*}$core -max 900 [get_ports upd_credit]
 set_output_delay {*}$core -min 0 [get_ports upd_credit]
 
 # core_clk: rows into the OR chain and the arbiter at the east end
-set_input_delay {*}$core -max 800 [get_ports evt_grant]
+set_input_delay {*}$core -max 650 [get_ports evt_grant]
 set_input_delay {*}$core -min 0 [get_ports evt_grant]
 set event_outputs [get_ports {evt_avail evt_key[*] evt_sum[*]}]
 set_output_delay {*}$core -max 900 $event_outputs
@@ -40,7 +40,7 @@ set_output_delay {*}$core -min 0 $event_outputs
 
 # core_clk: reset, control and error reporting from the top's centre
 set control_inputs [get_ports {rst_n ctl_enable ctl_flush ctl_inject_arm ctl_inject_sram[*] ctl_inject_bit[*]}]
-set_input_delay {*}$core -max 800 $control_inputs
+set_input_delay {*}$core -max 650 $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
 set control_outputs [get_ports {ctl_idle ctl_init_done ctl_flush_done ctl_inject_done ctl_err_valid ctl_err_lost ctl_err_sram[*] ctl_err_bucket[*]}]
 set_output_delay {*}$core -max 900 $control_outputs

@@ -101,16 +101,16 @@ cycle and the bank a short, fixed share, the same for all its ports:
 ================================  ==========  ============  ============
 Ports                             Clock       Input         Output
 ================================  ==========  ============  ============
-``upd0_*``, ``upd1_*``            core_clk    0 to 800      none
+``upd0_*``, ``upd1_*``            core_clk    0 to 650      none
 ``upd_credit``                    core_clk    none          0 to 900
-``evt_*``                         core_clk    0 to 800      0 to 900
-``rst_n``, ``ctl_*``              core_clk    0 to 800      0 to 900
+``evt_*``                         core_clk    0 to 650      0 to 900
+``rst_n``, ``ctl_*``              core_clk    0 to 650      0 to 900
 ``scan_en``, ``scan_in``          none        held at 0     none
 ``scan_out``                      core_clk    none          not observed
 every port in ``shift``           core_clk    0 to 4000     0 to 4000
 ================================  ==========  ============  ============
 
-An input delay of 800 ps leaves the bank 1250 - 35 - 800 = 415 ps from its pin
+An input delay of 650 ps leaves the bank 1250 - 35 - 650 = 565 ps from its pin
 to the capturing register, setup included. An output delay of 900 ps leaves it
 315 ps from its clock to the pin.
 
@@ -131,13 +131,21 @@ SS (LVT cells, 5% derate) with wires on M4 at the platform's 20.3 ohm and
   takes 579 ps with setup, most of it in OR gates driving unrepeated 124 um
   segments.
 
-Against the budgets, the top keeps 800 - 269 = 531 ps of margin on the
+Against the budgets, the top keeps 650 - 269 = 381 ps of margin on the
 broadcast and 900 - 579 = 321 ps on the rows. The bank keeps
-415 - 111 = 304 ps and 315 - 105 = 210 ps. The margins cover detours in
+565 - 111 = 454 ps and 315 - 105 = 210 ps. The margins cover detours in
 routing, a heavier tap on each column and the skew between the top's
 registers and those inside the banks. The top's clock tree is to bring the
 banks' registers, seen through the latency in the bank's timing view, to the
 same mean arrival as its own, since both budgets count from that arrival.
+
+The input budget was 800 ps at first. After the bank's clock tree, its
+input paths into the FIFO's clock gates failed by 35 ps at global route:
+the gates are clocked about 230 ps ahead of the flops, and an enable
+decoded from ``upd0_valid`` and the write pointer must arrive before the
+gate's clock. The top had 183 ps of slack on its spine paths at placement,
+so 150 ps moved from the top's share to the bank's (run record *Bank to
+GDS*).
 
 These are estimates without placement. The levels' budgets are not compared
 by sign-off, so the top's own timing against the bank's view is what finally

@@ -9,7 +9,7 @@ broadcast along it to every bank, and leaves at the east end. The figures
 below are those of the current netlists, with ``BANKS`` = 6.
 
 The physical flow starts from the synthesized netlist of each level and runs
-four Tcl stages in ``openroad``, each of which saves a database:
+nine Tcl stages in ``openroad``, each of which saves a database:
 
 =====  =============  ===========================================================
 Stage  Database       Work
@@ -18,11 +18,17 @@ Stage  Database       Work
 2      2_scan         flops swapped to their scan twins, clock gates on ``scan_en``
 3      3_pdn          power grid
 4      4_place        global placement, scan stitching, repair, legalization
+5      5_cts          clock tree, SRAM clock pins on leaf twins, setup and hold repair
+6      6_groute       global route, repair against its parasitics
+7      7_droute       fill and decap, then detailed route
+8      8_eco          setup and hold repair on extracted parasitics, touched nets rerouted
+9      final          hand-off DEF, netlist and SPEF, then the GDS from KLayout
 =====  =============  ===========================================================
 
 The stages are shared by both levels, and ``flow/ere_bank/`` and ``flow/ere/``
-hold what differs: outline, macro and pin placement, grid and placement
-settings. ``make place-bank`` and ``make place-top`` run them, and
+hold what differs: outline, macro and pin placement, grid, placement and
+clock tree settings. ``make place-bank`` and ``make place-top`` run the first
+four, ``make final-bank`` and ``make final-top`` the rest, and
 ``make check-floorplan`` holds the placed databases to the targets below.
 
 Bank
@@ -95,12 +101,12 @@ Position   SRAM         Orientation
 9          lane 7       R0
 =========  ===========  ===========
 
-Each channel carries the SRAM pins' wiring on M3 and M5 and keeps room for
-the hold buffers that the SRAM inputs will need after the clock tree (about
-five an input). A soft placement blockage over each channel keeps logic out
-of it during global placement, and legalization and later repair may still
-use it. Rows in the channels are 4.4 um long and get a tap at each end. Rows
-are cut 0.3 um beside and 1.08 um above the SRAMs.
+Each channel carries the SRAM pins' wiring on M3 to M5 and holds no rows.
+Rows there were 4.4 um long at first, and their rails met the channel's M5
+straps in a via stack every 0.27 um, a wall that left the router no way out
+from the SRAM pins. The hold buffers that the SRAM inputs need after the
+clock tree stand in the rows above the SRAMs. Rows are cut 0.3 um beside and
+1.08 um above the SRAMs, and only rows of 6 um or more are kept.
 
 The lanes, the input FIFO and the eviction buffer are not fenced. The placer
 puts the FIFO and the eviction buffer along the north edge with the pins,
@@ -124,14 +130,36 @@ Power grid
 Layer    Width        Pitch       Use
 =======  ===========  ==========  ============================================
 M1, M2   0.018 um     0.54 um     rails
-M5       0.12 um      4.32 um     straps; every SRAM channel gets a pair
-M5       0.12 um      2.16 um     straps across each SRAM's M4 supply pins
+M5       0.12 um      4.32 um     straps
+M5       0.12 um      2.16 um     three pairs across each SRAM's M4 supply pins
 M6       0.288 um     5.4 um      straps, also the supply pins for the top
 =======  ===========  ==========  ============================================
 
-The rails of a channel's short rows reach the grid only through the M5 pair
-in that channel, which sets the M5 pitch. The bank routes signals on M2 to
+The SRAM pairs are centred on the macro, so that 2.15 um of M5 stays free
+beside the pin edge in either orientation. The bank routes signals on M2 to
 M6 and keeps M7 and above for the top.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the north edge and passes the root gate
+``u_root_gate``, which stops a disabled bank. Behind it stand about a
+hundred clock gates that synthesis inferred, one for each enable: FIFO
+entries, pipeline stage registers and check-bit blocks. The tree builder
+(``clock_tree_synthesis`` with sink clustering, BUFx4 to BUFx12 of the first
+flavour) builds a tree behind each gate first and then pads the branch of the
+plain registers on the root net with delay buffers until it meets the gated
+branches. Clock wires are estimated on M5 (19 ohm per um), not with the
+platform's 51 ohm per um.
+
+The SRAMs' clock pins are taken off the net before the build and put back on
+twins of the nearest register leaf afterwards. Each twin is a copy of the
+leaf buffer on the leaf's input net, placed at the SRAM's clock pin, so that
+the SRAM is clocked at the leaf's latency while the leaf keeps its own flops'
+load. The flops' latencies at SS lie between 400 and 500 ps. After the tree,
+the constraints are read again with ``::clock_tree_built`` set, so that the
+port budgets count from the registers' mean arrival, and setup and then hold
+are repaired at both corners with a hold margin of 8 ps.
 
 Scan
 ~~~~
@@ -150,8 +178,9 @@ port's buffer when it is stitched.
 Abstract
 ~~~~~~~~
 
-Until the routed bank exists, the top reads an abstract of the placed one
-from ``build/ere_bank/views/`` (``make abstract-bank``). The LEF comes from
+The top reads an abstract of the routed bank from ``build/ere_bank/views/``
+(``make abstract-bank``), written from the final database with its
+extracted parasitics. The LEF comes from
 ``write_abstract_lef -bloat_occupied_layers``, so M1 to M6 are blocked over
 the whole bank and only the pins and the M6 supply pins are open. The timing
 models for SS, TT and FF are each written in a session with that corner alone,

@@ -94,17 +94,70 @@ $(TOP_PNR)/3_pdn.odb: $(TOP_PNR)/3_pdn.sha256 | $(TOP_PNR)/2_scan.odb
 $(TOP_PNR)/4_place.odb: $(TOP_PNR)/4_place.sha256 | $(TOP_PNR)/3_pdn.odb
 	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/place.tcl,4_place)
 
-# Bank abstract for the top: LEF, and a timing model of the placed bank for
+# Clock tree, routing and finish. $(1) is the level, $(2) the name of its
+# settings variable and $(3) the GDS of its macros.
+define late_stages
+build/$(1)/pnr/5_cts.sha256: build/$(1)/pnr/4_place.sha256 content-stamp-force
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/cts.tcl flow/$(1)/cts.tcl,)
+build/$(1)/pnr/6_groute.sha256: build/$(1)/pnr/5_cts.sha256 content-stamp-force
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/groute.tcl flow/$(1)/place.tcl flow/$(1)/cts.tcl,)
+build/$(1)/pnr/7_droute.sha256: build/$(1)/pnr/6_groute.sha256 content-stamp-force
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/droute.tcl flow/$(1)/place.tcl,)
+build/$(1)/pnr/8_eco.sha256: build/$(1)/pnr/7_droute.sha256 content-stamp-force
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/eco.tcl flow/$(1)/place.tcl flow/$(1)/cts.tcl,)
+build/$(1)/pnr/final.sha256: build/$(1)/pnr/8_eco.sha256 content-stamp-force
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/final.tcl $(3),)
+
+build/$(1)/pnr/5_cts.odb: build/$(1)/pnr/5_cts.sha256 | build/$(1)/pnr/4_place.odb
+	$$(call run_stage,build/$(1)/pnr,$$($(2)),flow/scripts/cts.tcl,5_cts)
+build/$(1)/pnr/6_groute.odb: build/$(1)/pnr/6_groute.sha256 | build/$(1)/pnr/5_cts.odb
+	$$(call run_stage,build/$(1)/pnr,$$($(2)),flow/scripts/groute.tcl,6_groute)
+build/$(1)/pnr/7_droute.odb: build/$(1)/pnr/7_droute.sha256 | build/$(1)/pnr/6_groute.odb
+	$$(call run_stage,build/$(1)/pnr,$$($(2)),flow/scripts/droute.tcl,7_droute)
+
+# The final database, its DEF, netlist and SPEF, and the GDS streamed from
+# the DEF with the cells' layouts. The SRAM model ships no layout, so its
+# cell stays empty, as in a stock block.
+build/$(1)/pnr/8_eco.odb: build/$(1)/pnr/8_eco.sha256 | build/$(1)/pnr/7_droute.odb
+	$$(call run_stage,build/$(1)/pnr,$$($(2)),flow/scripts/eco.tcl,8_eco)
+
+build/$(1)/pnr/final.odb: build/$(1)/pnr/final.sha256 | build/$(1)/pnr/8_eco.odb
+	$$(call run_stage,build/$(1)/pnr,$$($(2)) FINAL_SOURCE=8_eco,flow/scripts/final.tcl,final)
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(ASAP7)/KLayout/asap7.lyt \
+	  --output build/$(1)/pnr/klayout.lyt --reference-dir build/$(1)/pnr \
+	  --lef-files $$(ASAP7)/lef/asap7_tech_1x_201209.lef $$(foreach vt,$$(call flow_flavours,$(1)),$$(ASAP7)/lef/asap7sc7p5t_28_$$(vt)_1x_220121a.lef) $(4)
+	set -o pipefail; GDS_ALLOW_EMPTY=fakeram7_256x34 klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/pnr/final.def \
+	  -rd in_files="$$(foreach vt,$$(call flow_flavours,$(1)),$$(ASAP7)/gds/asap7sc7p5t_28_$$(vt)_220121a.gds) $(3)" \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=build/$(1)/pnr/final.gds -rd tech_file=build/$(1)/pnr/klayout.lyt \
+	  -r $$(FLOW_HOME)/util/def2stream.py 2>&1 | tee build/$(1)/pnr/logs/gds.log > /dev/null
+	@grep -E '^\[(ERROR|WARNING)\]' build/$(1)/pnr/logs/gds.log | head -20 || true
+endef
+$(eval $(call late_stages,ere_bank,BANK_SETTINGS,,$(ASAP7)/lef/fakeram7_256x34.lef))
+$(eval $(call late_stages,ere,TOP_SETTINGS,build/ere_bank/pnr/final.gds,$(BANK_VIEWS)/ere_bank.lef))
+
+# The top's bump feed points for the sign-off drop analysis, from its grid
+$(TOP_PNR)/bumps.toml: $(TOP_PNR)/final.odb flow/ere/bumps.tcl
+	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/ere/bumps.tcl,bumps)
+
+.PHONY: cts-bank route-bank final-bank cts-top route-top final-top
+cts-bank: $(BANK_PNR)/5_cts.odb
+route-bank: $(BANK_PNR)/7_droute.odb
+final-bank: $(BANK_PNR)/final.odb
+cts-top: $(TOP_PNR)/5_cts.odb
+route-top: $(TOP_PNR)/7_droute.odb
+final-top: $(TOP_PNR)/final.odb
+
+# Bank abstract for the top: LEF, and a timing model of the routed bank for
 # each corner, each in a session of its own. The models are written from the
 # SDC without set_driving_cell, which write_timing_model would count into
 # every arc. The typical model serves the top's sign-off.
 BANK_VIEW_FILES := $(addprefix $(BANK_VIEWS)/ere_bank,.lef _slow.lib _typical.lib _fast.lib)
 abstract-bank: $(BANK_VIEW_FILES)
 
-$(BANK_VIEWS)/abstract.sha256: $(BANK_PNR)/4_place.sha256 content-stamp-force
+$(BANK_VIEWS)/abstract.sha256: $(BANK_PNR)/final.sha256 content-stamp-force
 	$(call content_stamp,$< flow/scripts/abstract.tcl $(BANK_SDC),)
 
-$(BANK_VIEW_FILES) &: $(BANK_VIEWS)/abstract.sha256 | $(BANK_PNR)/4_place.odb
+$(BANK_VIEW_FILES) &: $(BANK_VIEWS)/abstract.sha256 | $(BANK_PNR)/final.odb
 	@mkdir -p $(BANK_VIEWS)/sdc
 	sed '/set_driving_cell/d' constraints/ere_common.sdc > $(BANK_VIEWS)/sdc/ere_common.sdc
 	cp constraints/ere_bank_func.sdc $(BANK_VIEWS)/sdc/
@@ -137,3 +190,10 @@ test-check-floorplan: $(BANK_PNR)/4_place.odb
 	  test $$status -ne 0 && grep -q '^FAIL ere_bank: SRAM orientations MY R0 MY R0 MY' $(BANK_PNR)/logs/check_bad_floorplan.log \
 	    && grep -q '^FAIL ere_bank: every signal pin on the north edge core_clk' $(BANK_PNR)/logs/check_bad_floorplan.log
 	@echo "test-check-floorplan: the damaged bank failed as it should"
+
+# A script of one's own against a level's settings, to inspect a database
+.PHONY: inspect-bank inspect-top
+inspect-bank:
+	env $(BANK_SETTINGS) openroad -exit -no_init -threads $(FLOW_THREADS) $(SCRIPT)
+inspect-top:
+	env $(TOP_SETTINGS) openroad -exit -no_init -threads $(FLOW_THREADS) $(SCRIPT)

@@ -31,4 +31,11 @@ early-bank: $(BANK_PNR)/4_place.odb
 early-top: synth-top
 	signoff run signoff/ere.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/early-ere
 
-ci: test test-cells check-cells place-bank early-bank early-top check-floorplan-bank test-check-floorplan
+ci: test test-cells check-cells place-bank early-bank early-top check-floorplan-bank test-check-floorplan \
+  check-latency test-check-latency test-check-scan-placed
+
+# The scan check's bad cases need only a bank with stitched chains, which
+# placement already gives
+.PHONY: test-check-scan-placed
+test-check-scan-placed: $(BANK_PNR)/4_place.odb
+	$(MAKE) --no-print-directory test-check-scan SCAN_BANK_DB=$(BANK_PNR)/4_place.odb

@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something, newest last. Slack is setup at SS
-with ideal clocks; hold and DRC need the clock tree and routing, which no run
-has reached yet. Overflow is global routing's, where it was run on the placed
+(ideal clocks up to placement, the built tree after it) and hold the worst
+over both corners, on the parasitics of the stage reached. Overflow is global routing's, where it was run on the placed
 database. The number after a top placement is its bank count.
 
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================
@@ -18,4 +18,11 @@ ere_bank    placement        7b36700     +4.6      0         n/a     n/a       n
 ere         power grid (6)   7b36700     failed    n/a       n/a     n/a       n/a    475.2 x 291.6    top_place
 ere_bank    placement        41c4d82     +13.5     0         n/a     0         n/a    150.3 x 116.6    bank_place
 ere         placement (6)    41c4d82     +183.1    0         n/a     1         n/a    475.2 x 291.6    top_place
+ere_bank    clock tree       163101e     -1332.3   -388392   n/a     n/a       n/a    150.3 x 114.5    bank_gds
+ere_bank    clock tree       163101e     -137.7    -57011    failed  n/a       n/a    150.3 x 114.5    bank_gds
+ere_bank    clock tree       163101e     -14.1     -31       +5.9    n/a       n/a    150.3 x 114.5    bank_gds
+ere_bank    global route     163101e     -35.4     -4302     +8.0    0         n/a    150.3 x 114.5    bank_gds
+ere_bank    detailed route   163101e     failed    n/a       n/a     0         n/a    150.3 x 114.5    bank_gds
+ere_bank    global route     163101e     +5.0      0         +6.0    0         n/a    150.3 x 114.5    bank_gds
+ere_bank    detailed route   163101e     failed    n/a       n/a     0         n/a    150.3 x 114.5    bank_gds
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

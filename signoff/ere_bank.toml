@@ -19,24 +19,24 @@ sdc = ["constraints/ere_bank_shift.sdc"]
 name = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.v"]
 
-# Port budgets from the top's spine: the top takes 800 ps to bring a signal
+# Port budgets from the top's spine: the top takes 650 ps to bring a signal
 # from its register to a bank pin, and 900 ps from a bank pin to its register
 [[timing.port]]
 name = ["upd0_*", "upd1_*", "upd_credit"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = ["evt_*"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = ["rst_n", "ctl_*"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.9]
 
 # Scan shift: every port at the tester's budget

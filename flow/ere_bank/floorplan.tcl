@@ -105,20 +105,13 @@ foreach inst $order gap $gaps x $origins position {0 1 2 3 4 5 6 7 8} {
   }
 }
 
-# Soft blockages keep logic out of the SRAM channels in global placement,
-# so that pin access and the hold buffers added after the clock tree find
-# room beside the SRAM pins.
-set previous_end 0.0
-foreach inst $order x $origins gap $gaps {
-  if {$gap} {
-    create_blockage -region [list $previous_end $margin $x [expr {$margin + $sram_height}]] -soft
-  }
-  set previous_end [expr {$x + $sram_width}]
-}
-
 set row_halo_x 0.3
 set row_halo_y 1.08
-set row_min_width 1.0
+# No rows in the SRAM channels. Their rails met the channel's M5 straps in a
+# wall of via stacks every row, and the router found no way from the SRAM
+# pins out of the channel (DRT-0255, run record Bank to GDS). The pins now
+# escape on M4 and M5 to the logic above the SRAMs.
+set row_min_width 6.0
 
 # Pins, all on the north edge on M5, bus bits in order. Each lane's gradient
 # and sum bits sit over its SRAM; keys, buckets, control, clock and scan sit

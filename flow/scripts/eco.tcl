@@ -1,0 +1,72 @@
+# ECO on the routed database: setup and hold repair against extracted
+# parasitics, then legalization and a new route of the touched nets alone
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+read_timing_views
+read_db $results/7_droute.odb
+source $level_dir/place.tcl
+source $level_dir/cts.tcl
+set_routing_limits $max_routing_layer
+set block [ord::get_db_block]
+
+# Extracted parasitics for both corners, read before the constraints
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $results/7_droute.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/7_droute.spef
+}
+read_constraints
+apply_dont_use
+set_propagated_clock [all_clocks]
+report_setup "routed, extracted"
+puts "hold, routed, extracted:"
+report_worst_slack -min -digits 1
+
+# Where each cell stands before the repairs
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+
+# The router redoes only the nets of new, resized or moved cells
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach name {FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+
+detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_eco_drc.rpt]]]]
+puts "eco: $violations routing violations left"
+save_stage 8_eco

@@ -1,0 +1,86 @@
+Bank to GDS
+===========
+
+The bank was taken from its placed database through the clock tree, global
+and detailed routing, an ECO round and the GDS. Four runs decided how.
+
+Clock tree
+----------
+
+The bank's clock passes the root gate (``u_root_gate``, which stops a
+disabled bank) and then about a hundred clock gates that synthesis put in
+front of the FIFO entries, the pipeline stages and the check-bit blocks. The
+tree builder treats the gates as macro sinks, builds a tree behind each gate
+first, and pads the branch of the plain registers on the root net with delay
+buffers until it meets the gated branches.
+
+The SRAMs' clock pins are taken off the net before the build, because the
+builder would give them a macro tree of their own. In the first run they
+went back onto the root net itself, one ``ICGx1`` output driving nine SRAMs
+spread over 150 um, and the latency at every flop rose by about 1.6 ns::
+
+   2130.5 source latency u_issue/init_done$_SDFF_PN0_/CLK ^
+    -65.6 target latency u_root_gate/u_icg/CLK ^
+   2089.1 setup skew
+   worst slack max -1332.3
+
+In the second run each SRAM went onto the nearest leaf of the register
+tree. That leaf then drove an SRAM 20 to 30 um away besides its own flops,
+and its flops were clocked 58 ps late. Hold repair at both corners then
+stopped after 10,340 buffers (``RSZ-0060 Max buffer count reached``), nearly
+all on scan paths from ``QN`` to ``SI`` next to that skew. In the third run
+each SRAM gets a twin of the nearest leaf buffer, on the leaf's input net and
+placed at the SRAM's clock pin, so that the leaf's flops keep their load.
+The flops' latencies at SS then lie between 400 and 500 ps, and hold repair
+needed 1,432 buffers. The cap on hold buffers was raised from 20% to 40% of
+the instances, since a tree this deep leaves about 30 ps of OCV pessimism on
+every path between branches.
+
+==========================  ============  ============  ============
+Run                         Setup (ps)    Hold (ps)     Hold buffers
+==========================  ============  ============  ============
+SRAMs on the root net       -1332.3       not reached   none
+SRAMs on leaves             -137.7        stopped       10,340
+SRAMs on leaf twins         -14.1         +5.9          1,432
+==========================  ============  ============  ============
+
+The figures are after the clock tree's repair, on placement parasitics.
+
+Global route and the bank's input budget
+----------------------------------------
+
+At global route the worst setup slack was -35.4 ps over 650 endpoints, all
+in the input FIFO. The worst ended on the enable of an entry's clock gate::
+
+   u_fifo/_20511_/ENA (ICGx1_ASAP7_75t_R) 1380.52 1415.88  -35.36 (VIOLATED)
+
+The enable is decoded from ``upd1_valid`` and the write pointer, and the gate
+is clocked about 230 ps before the flops whose mean arrival the input budget
+counts from. With 800 ps of input delay, the decode had about 200 ps. The
+top's spine paths had 183 ps of slack at placement, so 150 ps of the budget
+moved to the bank (input delay 650 ps, document *Constraints*). At global
+route the next run then had +5.0 ps of setup slack and +6.0 ps of hold slack
+after repair, against -64.2 ps before it.
+
+Detailed route
+--------------
+
+The first detailed route stopped in its first iteration::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net lane_rdata\[142\]
+   in worker of routeBox ( 55860 0 ) ( 59850 3990 ).
+
+Every failing net had a pin on an SRAM in the channel between lanes 2 and
+3. The channels held rows 4.4 um long, and their M1 and M2 rails met the
+channel's M5 straps in a via stack every row, a wall along the pins. The
+floorplan now keeps no row shorter than 6 um, so the channels hold no rows,
+and the hold buffers of the SRAM inputs stand in the rows above the SRAMs.
+
+The run without channel rows stopped in the same way at the same SRAM
+(lane 3). Every failing pin lay on an ``R0`` SRAM, whose pins are on its west
+edge. The SRAM grid's M5 pairs were offset from each macro's lower left
+corner, so the first pair stood 0.44 um from the pins of an ``R0`` SRAM and
+1.8 um from those of an ``MY`` one. The global router counts M5 over the
+macro as free, but the detailed router found only the few tracks between the
+pin edge and the pair. The SRAM grid now has three pairs centred on the
+macro, 2.15 um from either edge.

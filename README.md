@@ -20,51 +20,58 @@ them in `doc/`, and the run records in [Runs](runs/runs.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the
-testbench and both protocol models are complete. Both levels are synthesized
-and placed at 1.25 ns on their designed floorplans. Clock tree, hold repair,
-routing, GDS, the hand-off views and a whole `signoff run` are still to come,
-so most sign-off checks have not run. RTL freeze has not been declared.
+The design is **not signed off**, and RTL freeze has not been declared. The
+RTL, the reference model, the testbench and both protocol models are
+complete, and coverage runs in CI. Both levels are synthesized and placed at
+1.25 ns on their designed floorplans. The bank has our own stages for the
+clock tree, global and detailed routing, an ECO round and the GDS; the top
+has the same stages but has not run them, because it needs the routed
+bank's views. No whole `signoff run` has been made at either level, so the
+checks of layout, timing with parasitics, power, IR drop, DRC and LVS have
+not run. `signoff/pending` is therefore empty: it lists what a whole run has
+shown to fail. The run record *Bank to GDS* gives the history of the bank's
+routing.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
-(48,733 with the twelve-entry FIFO that six banks need for the ingress rate)
-against the plan's 25,000, so six banks (about 310,000 cells and 54 SRAMs in
-all) lie nearest the planned 218,000. The run record *First synthesis and the bank count* gives the figures.
+(48,055 now, with the twelve-entry FIFO that six banks need for the ingress
+rate) against the plan's 25,000, so six banks (about 310,000 cells and 54
+SRAMs in all) lie nearest the planned 218,000. The run record *First
+synthesis and the bank count* gives the figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff --only bench`, ere, 41c4d82 |
+| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff --only bench`, ere, 163101e |
 | One bank | at least 0.495 updates/cycle | 0.5000 | same |
 | One hot row | at least 0.33 updates/cycle | 0.3333 | same |
 | Bench runs (12) at both levels | pass | pass | same, and ere_bank |
-| Mutants caught, all modules | at least 26 of 30 | top 29, bank 26 | `signoff --only mutants`, 41c4d82 |
+| Coverage, lines and branches | at least 90% each | top 100% and 99.78%, bank 100% and 100% | `signoff --only coverage`, 3152fc6 |
+| Mutants caught, all modules | at least 26 of 30 | top 29, bank 27 | `signoff --only mutants`, 3152fc6 |
 | Mutants caught, control logic | at least 14 of 20 | top 19, bank 19 | same |
 | Protocol models | no error | 6 runs, none | `make model`, 7b36700 |
-| Ingress to SRAM write-back | at most 12 cycles | 10 by the pipeline plan; no script yet | |
-| Accumulate loop | at most 3 cycles | 3 by the pipeline plan; no script yet | |
+| Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency`, 2d4e62d |
+| Accumulate loop | at most 3 cycles | 3 (3 registers) | same |
+| Scan chains shift | every chain | bank 4 of 4, top 28 of 28, on placed netlists | `make check-scan`, cdc2147 (placed databases, not final) |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank placed setup slack at SS (ideal clocks) | about -62 ps or better | +13.5 ps, 48.1% utilization | `make place-bank`, bd3591a |
+| Bank setup and hold after global route, SS and FF | not negative | +5.0 ps, +6.0 ps | `make final-bank`, global route, 163101e |
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +183.1 ps | `make place-top`, bd3591a |
 | Top outline | about 1.6:1, channels at most 12 um | 475.2 x 291.6 um (1.63), 11.52 um | `make check-floorplan`, bd3591a |
 | Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | CI, bd3591a |
-| Setup and hold with parasitics, IR drop, DRC, LVS, equivalence, coverage | the specification's | not run yet | |
+| Setup and hold with parasitics, IR drop, DRC, LVS, equivalence, gate simulation, flat timing | the specification's | not run yet | |
 
-The figures for placement are from placement parasitics with ideal clocks;
-the SRAM's Liberty is typical-only, so timing through it is an estimate.
+The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
-Known weaknesses: the protocol model's rule for an upset that lands in a
-block while its rebuild pass reads it (a third error in one block) has not
-been checked against the RTL, and no test makes that case; the lane computes
-an A1 copy of the old sum that the bank does not use (256 flops a bank); the
-scan chains have not been shifted in simulation; synthesis flattens the
-eviction bus's OR chain into one OR gate a bit near the middle of the spine,
-so 891 nets cross the keep-out's column against the 667 the spine was sized
-for (one global-route overflow so far), and the chain should be kept per
-column; with the bank widened for the 1.6:1 top, lanes 0, 3, 5 and 7 sit
-beside their SRAMs rather than above them; the top's unit tests that
-ran against a behavioural stand-in of the bank are not kept, because the
-project carries no stand-in.
+Known weaknesses: an upset that lands in a block while its rebuild pass
+reads it cannot be injected from the ports, so the RTL's handling of it (the
+row is emptied and left out of the rebuilt check bits in one pass) has been
+read but not simulated; the counters `ERR_CORRECTED` and `ERR_LOST` are not
+tested at saturation (65,535 events); the bank's clock tree is 400 to 500 ps
+deep behind about a hundred clock gates, so every path between branches
+carries about 30 ps of OCV pessimism, and the clock gates of the input FIFO
+are clocked about 230 ps ahead of the flops; with the bank widened for the
+1.6:1 top, lanes 0, 3, 5 and 7 sit beside their SRAMs rather than above
+them; the top's unit tests that ran against a behavioural stand-in of the
+bank are not kept, because the project carries no stand-in.
 
 ## Building and testing
 
@@ -78,11 +85,13 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's pytest cases, the lane and bank unit benches, the
-four-state reset check, `signoff run --only lock,design,bench,mutants` at both
-levels, the approved-cell and SLVT checks on both synthesized netlists, the
-bank through placement with `signoff run --early` on its placed database,
-`--early` on the top's synthesized netlist, and the floorplan and scan target
-check. A clean run took 35 minutes on this machine (commit bd3591a). Other targets:
+four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the approved-cell and SLVT checks on both synthesized
+netlists, the bank through placement with `signoff run --early` on its placed
+database, `--early` on the top's synthesized netlist, the floorplan and scan
+target check, the latency and loop check, and the bad-input tests of the
+project's own checks. A clean run took 35 minutes on this machine before
+coverage joined it (commit bd3591a). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -90,6 +99,9 @@ check. A clean run took 35 minutes on this machine (commit bd3591a). Other targe
 | `make model` | both Murphi models (outside CI, about five minutes) |
 | `make synth-bank synth-top` | ORFS synthesis of each level |
 | `make place-bank place-top` | floorplan, scan, power grid and placement |
-| `make abstract-bank` | the bank's LEF and timing views for the top |
+| `make final-bank final-top` | clock tree, routing, ECO, final database, DEF, netlist, SPEF and GDS |
+| `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
+| `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then every own check; it has not yet run through on this machine |
 
 `build/` holds every product and is not committed.
