@@ -84,3 +84,18 @@ corner, so the first pair stood 0.44 um from the pins of an ``R0`` SRAM and
 macro as free, but the detailed router found only the few tracks between the
 pin edge and the pair. The SRAM grid now has three pairs centred on the
 macro, 2.15 um from either edge.
+
+The run with the centred SRAM grid stopped in the same way, at the same
+SRAM (lane 3, ``R0`` at x = 59.238 um), in the same column of router workers
+(x 55.86 to 59.85 um). Its clock tree needed 6,875 hold buffers and ended at
++14.9 ps of setup and +5.9 ps of hold, and global route at +8.8 ps and
++6.5 ps with no overflow. The failing paths run from the boundary of a worker
+on M5, on the first track inside the SRAM's edge, down to a pin on M4 inside
+the SRAM's M4 obstruction. The other ``R0`` SRAMs were not reached before
+the router stopped, so it is not known whether they route. Three different
+floorplan changes have not removed the fault, and the cause is not found.
+The bank therefore stops at global route (``6_groute.odb``), and the top,
+which needs the routed bank's views, has not run its clock tree or routing.
+
+The picture ``ere_bank_groute.png`` shows the bank at global route, coloured
+by module.

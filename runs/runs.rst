@@ -25,4 +25,5 @@ ere_bank    global route     163101e     -35.4     -4302     +8.0    0         n
 ere_bank    detailed route   163101e     failed    n/a       n/a     0         n/a    150.3 x 114.5    bank_gds
 ere_bank    global route     163101e     +5.0      0         +6.0    0         n/a    150.3 x 114.5    bank_gds
 ere_bank    detailed route   163101e     failed    n/a       n/a     0         n/a    150.3 x 114.5    bank_gds
+ere_bank    detailed route   163101e     failed    n/a       n/a     0         n/a    150.3 x 114.5    bank_gds
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -26,10 +26,13 @@ complete, and coverage runs in CI. Both levels are synthesized and placed at
 1.25 ns on their designed floorplans. The bank has our own stages for the
 clock tree, global and detailed routing, an ECO round and the GDS; the top
 has the same stages but has not run them, because it needs the routed
-bank's views. No whole `signoff run` has been made at either level, so the
-checks of layout, timing with parasitics, power, IR drop, DRC and LVS have
-not run. `signoff/pending` is therefore empty: it lists what a whole run has
-shown to fail. The run record *Bank to GDS* gives the history of the bank's
+bank's views. The bank's detailed route stops on DRT-0255 at the pins of
+one SRAM (lane 3) after three different floorplan changes, so the bank stops
+at global route and neither level has a GDS yet. No whole `signoff run` has
+been made at either level, so the checks of layout, timing with parasitics,
+power, IR drop, DRC and LVS have not run, and the flat timing and the scan
+shift have not run on final netlists. `signoff/pending` lists the routing
+fault under a key of the project's own. The run record *Bank to GDS* gives the history of the bank's
 routing.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
@@ -53,7 +56,8 @@ synthesis and the bank count* gives the figures.
 | Scan chains shift | every chain | bank 4 of 4, top 28 of 28, on placed netlists | `make check-scan`, cdc2147 (placed databases, not final) |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank setup and hold after global route, SS and FF | not negative | +5.0 ps, +6.0 ps | `make final-bank`, global route, 163101e |
+| Bank setup and hold after global route, SS and FF | not negative | +8.8 ps, +6.5 ps, no overflow | `make final-bank`, global route, 3a4fffb |
+| Bank detailed route | routed, no violation | stops on DRT-0255 at lane 3's SRAM pins | `make final-bank`, 3a4fffb; open in `signoff/pending` |
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +183.1 ps | `make place-top`, bd3591a |
 | Top outline | about 1.6:1, channels at most 12 um | 475.2 x 291.6 um (1.63), 11.52 um | `make check-floorplan`, bd3591a |
 | Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | CI, bd3591a |
