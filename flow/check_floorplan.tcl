@@ -269,7 +269,7 @@ proc check_bank {db_file} {
   set rows {}
   foreach entry $srams {
     lassign $entry x y inst
-    lappend rows [expr {abs($y - $core_bottom) < 0.01}]
+    lappend rows [expr {$y - $core_bottom > -0.001 && $y - $core_bottom < 0.05}]
     lappend orients [$inst getOrient]
     set name [$inst getName]
     if {[regexp {gen_lane\\?\[([0-9]+)\\?\]} $name -> lane]} {
@@ -281,6 +281,22 @@ proc check_bank {db_file} {
     }
   }
   verdict [expr {[lsearch -all $rows 0] eq ""}] "ere_bank: SRAMs on the south edge of the core"
+
+  # Every SRAM pin centred on an M4 track
+  set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set off_track {}
+  foreach entry $srams {
+    set inst [lindex $entry 2]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[lsearch -exact -integer -sorted $m4_tracks $centre] < 0} {
+        lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  verdict [expr {[llength $off_track] == 0}] "ere_bank: SRAM pins on M4 tracks, [llength $off_track] off [lrange $off_track 0 2]"
   verdict [expr {$names eq {0 1 2 3 key 4 5 6 7}}] "ere_bank: SRAM order west to east $names"
   verdict [expr {$orients eq {MY R0 MY R0 R0 MY R0 MY R0}}] "ere_bank: SRAM orientations $orients (facing pairs, key SRAM R0)"
   set channels {}

@@ -180,14 +180,15 @@ check-floorplan-bank: $(BANK_PNR)/4_place.odb
 check-floorplan-top: $(TOP_PNR)/4_place.odb
 	CHECK_LEVEL=ere openroad -exit -no_init flow/check_floorplan.tcl
 
-# The check must reject a bank with its key SRAM mirrored and its clock pin
-# moved to the west edge
+# The check must reject a bank with its key SRAM mirrored and off the M4
+# tracks, and its clock pin moved to the west edge
 test-check-floorplan: $(BANK_PNR)/4_place.odb
 	GOOD_DB=$< BAD_DB=$(BANK_PNR)/bad_floorplan.odb openroad -exit -no_init flow/scripts/bad_floorplan.tcl > $(BANK_PNR)/logs/bad_floorplan.log 2>&1
 	@status=0; CHECK_LEVEL=ere_bank CHECK_DB=$(BANK_PNR)/bad_floorplan.odb openroad -exit -no_init flow/check_floorplan.tcl \
 	  > $(BANK_PNR)/logs/check_bad_floorplan.log 2>&1 || status=$$?; \
 	  grep -E '^(PASS|FAIL)' $(BANK_PNR)/logs/check_bad_floorplan.log; \
 	  test $$status -ne 0 && grep -q '^FAIL ere_bank: SRAM orientations MY R0 MY R0 MY' $(BANK_PNR)/logs/check_bad_floorplan.log \
+	    && grep -q '^FAIL ere_bank: SRAM pins on M4 tracks, 79 off' $(BANK_PNR)/logs/check_bad_floorplan.log \
 	    && grep -q '^FAIL ere_bank: every signal pin on the north edge core_clk' $(BANK_PNR)/logs/check_bad_floorplan.log
 	@echo "test-check-floorplan: the damaged bank failed as it should"
 

@@ -92,11 +92,17 @@ set order [lmap entry [lsort -integer -index 0 $order] {lindex $entry 1}]
 set order [linsert $order 4 $key_sram]
 
 # West to east: MY with pins east, channel, R0 with pins west, then backs abut.
-# The key SRAM is R0 with its own channel on the west.
+# The key SRAM is R0 with its own channel on the west. place_macro lifts each
+# SRAM from the core's edge onto the M4 track grid, 36 nm up, because its
+# pins are M4 squares of one track's width. Off the grid, every pin was half
+# covered by the nearest track and could be reached only by an off-track
+# wire, and the detailed router failed at them (run record Bank to GDS).
+# Its overlap check counts the SRAM's own old location, so it is switched
+# off; the row cannot overlap by construction.
 set column_centres {}
 foreach inst $order gap $gaps x $origins position {0 1 2 3 4 5 6 7 8} {
-  $inst setOrient [expr {$gap ? "R0" : "MY"}]
-  $inst setLocation [dbu $x] [dbu $margin]
+  place_macro -macro_name [$inst getName] -location [list $x $margin] \
+    -orientation [expr {$gap ? "R0" : "MY"}] -allow_overlap
   $inst setPlacementStatus FIRM
   if {$position == 4} {
     set key_centre [expr {$x + $sram_width / 2}]

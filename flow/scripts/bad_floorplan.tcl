@@ -1,5 +1,6 @@
 # A damaged copy of the placed bank for the floorplan check to reject: the
-# key SRAM mirrored and core_clk moved to the west edge
+# key SRAM mirrored and moved 36 nm down, off the M4 tracks, and core_clk
+# moved to the west edge
 read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
@@ -7,6 +8,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match *u_key_sram* [$inst getName]]} {
     $inst setPlacementStatus PLACED
     $inst setOrient MY
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y - 36}]
     $inst setPlacementStatus FIRM
   }
 }
