@@ -101,12 +101,16 @@ Position   SRAM         Orientation
 9          lane 7       R0
 =========  ===========  ===========
 
+Each SRAM stands 36 nm above the core's lower edge, where ``place_macro``
+puts it on the M4 track grid. Its pins are M4 squares one track wide, so on
+the grid each pin is met end-on by a track wire. On the core's edge every
+pin was half covered by the nearest track, and the detailed router failed at
+them (run record *Bank to GDS*).
+
 Each channel carries the SRAM pins' wiring on M3 to M5 and holds no rows.
-Rows there were 4.4 um long at first, and their rails met the channel's M5
-straps in a via stack every 0.27 um, a wall that left the router no way out
-from the SRAM pins. The hold buffers that the SRAM inputs need after the
-clock tree stand in the rows above the SRAMs. Rows are cut 0.3 um beside and
-1.08 um above the SRAMs, and only rows of 6 um or more are kept.
+The hold buffers that the SRAM inputs need after the clock tree stand in the
+rows above the SRAMs. Rows are cut 0.3 um beside and 1.08 um above the
+SRAMs, and only rows of 6 um or more are kept.
 
 The lanes, the input FIFO and the eviction buffer are not fenced. The placer
 puts the FIFO and the eviction buffer along the north edge with the pins,
@@ -136,7 +140,7 @@ M6       0.288 um     5.4 um      straps, also the supply pins for the top
 =======  ===========  ==========  ============================================
 
 The SRAM pairs are centred on the macro, so that 2.15 um of M5 stays free
-beside the pin edge in either orientation. The bank routes signals on M2 to
+over the pin edge in either orientation. The bank routes signals on M2 to
 M6 and keeps M7 and above for the top.
 
 Clock tree

@@ -99,3 +99,51 @@ which needs the routed bank's views, has not run its clock tree or routing.
 
 The picture ``ere_bank_groute.png`` shows the bank at global route, coloured
 by module.
+
+SRAM pins off the track grid
+----------------------------
+
+The cause was the SRAMs' height above the track grid. The SRAMs stood on the
+core's lower edge at y = 0.54 um, and a pin of ``fakeram7_256x34`` is an M4
+square 24 nm on a side, 48 nm from the macro's origin. The M4 tracks run at
+0.012 um plus multiples of 0.048 um, so every pin's centre lay 12 nm off its
+track, and a wire on the nearest track covered half of the pin and touched
+the SRAM's M4 obstruction with its other half. The router could reach a pin
+only with an off-track wire. All 711 signal pins were off the grid, not only
+lane 3's. Why the router gave up at lane 3 first was not traced, since with
+the SRAMs on the grid no pin failed.
+
+``place_macro`` now places each SRAM, and it lifts the row 36 nm onto the
+grid (y = 0.576 um). The floorplan check counts the SRAM pins whose centre is
+off an M4 track, and its bad-input test moves the key SRAM back down and sees
+79 pins fail. With that change alone the bank routed::
+
+   [INFO DRT-0199]   Number of violations = 15219.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 1777.     (iteration 1)
+   [INFO DRT-0199]   Number of violations = 0.        (iteration 6)
+   routed: 0 nets unrouted, 0 violations left
+
+The three earlier changes (no rows in the channels, the SRAM grid's pairs
+centred, the input budget) were kept, since each stands on its own, but
+none of them was the cause.
+
+The routed bank, extracted, had +22.9 ps of setup slack and +2.0 ps of hold
+slack at the worse corner, with no routing violation and no antenna
+violation. Hold was inside the 8 ps margin that the bank keeps for the flat
+timing of both levels at 165 endpoints.
+
+ECO round
+---------
+
+The ECO stage added 93 hold buffers, destroyed the wires of the 674 nets
+whose cells were new, resized or moved, and rerouted. The detailed router
+read the kept wires of the other nets as conflicts::
+
+   Completing 100% with 1656168 violations.
+   Error: checkConnectivity break, net scan_in[0]
+
+and stopped after its first pass, with 8,018 nets reported as ``pin not
+visited``. The global router's guides had changed only on the nets whose
+wires had been destroyed, so the guides were not the cause. The stage now
+destroys every signal wire after the repairs and routes again from the
+updated guides, which costs a full detailed route.

@@ -1,5 +1,5 @@
 # ECO on the routed database: setup and hold repair against extracted
-# parasitics, then legalization and a new route of the touched nets alone
+# parasitics, then legalization and a new detailed route on updated guides
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
@@ -49,13 +49,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
+puts "eco: [dict size $touched] nets touched"
+global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+
+# Every signal wire goes, and the router starts again from the guides. With
+# only the touched nets' wires destroyed, the router read the kept wires as
+# conflicts and ended its first pass with 1,656,168 violations and broken
+# nets (run record Bank to GDS).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
+puts "eco: wires of $destroyed nets destroyed"
 
 set fill_cells {}
 foreach flavour {L R SL} {
