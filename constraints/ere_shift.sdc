@@ -40,10 +40,3 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Between clocks
 source $constraints_dir/ere_crossings.sdc
-
-# In shift the reset bypass takes core_rst_n straight to u_apb's synchronizer
-# of the core reset, on apb_clk. Its first flop takes scan_in while scan_en is
-# held high, so the port's level is never captured there, but the flop's setup
-# arc at D has no condition on SE. Without this the 4 ns tester budget meets
-# the 1.25 ns crossing bound on a path that shift never uses.
-set_false_path -from [get_ports core_rst_n] -to [get_clocks apb_clk]

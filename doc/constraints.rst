@@ -82,13 +82,6 @@ False path to ``scan_out``            func     The chain outputs carry nothing o
                                                handshake, so the path only has to settle within
                                                one core period.
 1250 ps and no hold from resets       func     Asynchronous ports, each into its own synchronizer.
-False path from ``core_rst_n`` to     shift    The reset bypass takes the port straight to the APB
-``apb_clk``                                    side's synchronizer of the core reset. Its first
-                                               flop takes ``scan_in`` while ``scan_en`` is high,
-                                               so the port is never captured there, but the flop's
-                                               setup arc at D has no condition on SE. Without the
-                                               exception the 4 ns tester budget meets the 1.25 ns
-                                               crossing bound.
 10% derate on ``fakeram7_256x34``     both     The SRAM has a typical view only.
 ====================================  =======  =================================================
 

@@ -24,6 +24,34 @@ report_setup "routed, extracted"
 puts "hold, routed, extracted:"
 report_worst_slack -min -digits 1
 
+# Chain inputs. Placement buffered the scan_in ports before the chains were
+# stitched, when they had no load, so each still meets its first flop with
+# no buffer. The functional constraints hold them by case analysis, so no
+# stage timed their shift hold either (sign-off of the bank: -86 ps at SS on
+# four chains). Each gets its buffer here, and its hold is timed from the
+# mean clock arrival with the shift budget's minimum of 0 ps.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_in\[([0-9]+)\]$} $name -> index] || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set stem [string map {[ _ ] _} $name]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_FLAVOUR) -net [get_nets [$net getName]] \
+    -buffer_name input_${stem}_buffer -net_name ${stem}_buffered
+  set clock core_clk
+  dict for {chain_clock chains} $scan_chains {
+    if {$index in $chains} {
+      set clock $chain_clock
+    }
+  }
+  set port [get_ports $name]
+  unset_case_analysis $port
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
+  set_input_delay {*}[at_mean_arrival $clock] -max 0 $port
+  puts "eco: $name buffered, hold timed on $clock"
+}
+
 # Where each cell stands before the repairs
 set before [dict create]
 foreach inst [$block getInsts] {
