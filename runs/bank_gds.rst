@@ -97,7 +97,7 @@ floorplan changes have not removed the fault, and the cause is not found.
 The bank therefore stops at global route (``6_groute.odb``), and the top,
 which needs the routed bank's views, has not run its clock tree or routing.
 
-The picture ``ere_bank_groute.png`` shows the bank at global route, coloured
+The picture ``ere_bank_final.png`` shows the routed bank, coloured
 by module.
 
 SRAM pins off the track grid
@@ -147,3 +147,42 @@ visited``. The global router's guides had changed only on the nets whose
 wires had been destroyed, so the guides were not the cause. The stage now
 destroys every signal wire after the repairs and routes again from the
 updated guides, which costs a full detailed route.
+
+That round added 93 hold buffers and routed clean (0 violations). Its
+figures in the table below are the stage's own, before the repairs.
+
+First sign-off runs
+-------------------
+
+The first whole ``signoff run`` of the routed bank failed three checks
+besides the record::
+
+   fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_in[0], ...
+   fail hold/shift/SS: -0.086355 ns (at least 0), scan_in[2] to u_fifo/entry_key[1][23]$_DFFE_PP_/SI
+   fail port_skew/func/SS/core_clk: 0.074933 ns (at most 0.0625), bank_enable$_DFF_P_/CLK at 0.4411, mean 0.3662
+
+Placement buffers every input port, but it does so before the chains are
+stitched, when ``scan_in`` has no load, so the chain inputs met their first
+flops directly. The functional constraints hold ``scan_in`` by case
+analysis, so no stage had timed the shift hold from those ports either. The
+ECO round now buffers each chain input and repairs its hold against an
+input delay of 0 ps from the mean clock arrival. In the second run both
+checks pass.
+
+``bank_enable`` drives the root clock gate, so its flop is clocked ahead of
+that gate, on the branch that the tree builder pads with delay buffers to
+meet the gated branches. It and one other port register land 73 ps from
+the port registers' mean at SS, over the limit of 62.5 ps, and the miss is
+listed in ``signoff/pending``.
+
+==========================  ===================  ===================
+Check                       First run            Second run
+==========================  ===================  ===================
+slack, worst hold           -86.4 ps (shift)     +6.0 ps
+slack, worst setup          +18.3 ps             +17.5 ps
+electrical                  4 ports unbuffered   pass
+clocks, port skew at SS     74.9 ps              73.3 ps
+IR drop                     pass                 0.37% on VDD (limit 1%)
+DRC, LVS                    pass                 pass
+verdict                     FAIL                 FAIL (clocks only)
+==========================  ===================  ===================

@@ -30,4 +30,6 @@ ere_bank    clock tree       163101e     +4.5      0         +4.8    n/a       n
 ere_bank    global route     163101e     +6.5      0         +8.0    0         n/a    150.3 x 114.5    bank_gds
 ere_bank    detailed route   163101e     +22.9     0         +2.0    0         0      150.3 x 114.5    bank_gds
 ere_bank    ECO              163101e     failed    n/a       n/a     0         n/a    150.3 x 114.5    bank_gds
+ere_bank    ECO              163101e     +22.9     0         +2.0    0         0      150.3 x 114.5    bank_gds
+ere_bank    sign-off         163101e     +17.5     0         +6.0    0         0      150.3 x 114.5    bank_gds
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

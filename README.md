@@ -22,18 +22,19 @@ them in `doc/`, and the run records in [Runs](runs/runs.rst).
 
 The design is **not signed off**, and RTL freeze has not been declared. The
 RTL, the reference model, the testbench and both protocol models are
-complete, and coverage runs in CI. Both levels are synthesized and placed at
-1.25 ns on their designed floorplans. The bank has our own stages for the
-clock tree, global and detailed routing, an ECO round and the GDS; the top
-has the same stages but has not run them, because it needs the routed
-bank's views. The bank's detailed route stops on DRT-0255 at the pins of
-one SRAM (lane 3) after three different floorplan changes, so the bank stops
-at global route and neither level has a GDS yet. No whole `signoff run` has
-been made at either level, so the checks of layout, timing with parasitics,
-power, IR drop, DRC and LVS have not run, and the flat timing and the scan
-shift have not run on final netlists. `signoff/pending` lists the routing
-fault under a key of the project's own. The run record *Bank to GDS* gives the history of the bank's
-routing.
+complete, and coverage runs in CI.
+
+The bank is routed and has its GDS. Its whole `signoff run` passes every
+check but one: two port registers are clocked 73 ps from the mean at SS,
+against a limit of 62.5 ps (`signoff/pending`). Its own checks on the final
+database pass (scan shift, approved list and SLVT, floorplan). The bank's
+run is recorded in `runs/signoff.csv`.
+
+The top has been placed, clock-tree built and globally routed against the
+routed bank's views, but its detailed route had not finished at this
+commit, so the top has no GDS, no whole `signoff run`, and the flat timing
+of both levels has not run on final netlists. The run records *Bank to GDS*
+and *Top placement* give the history.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (48,055 now, with the twelve-entry FIFO that six banks need for the ingress
@@ -56,12 +57,20 @@ synthesis and the bank count* gives the figures.
 | Scan chains shift | every chain | bank 4 of 4, top 28 of 28, on placed netlists | `make check-scan`, cdc2147 (placed databases, not final) |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank setup and hold after global route, SS and FF | not negative | +8.8 ps, +6.5 ps, no overflow | `make final-bank`, global route, 3a4fffb |
-| Bank detailed route | routed, no violation | stops on DRT-0255 at lane 3's SRAM pins | `make final-bank`, 3a4fffb; open in `signoff/pending` |
-| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +183.1 ps | `make place-top`, bd3591a |
+| Bank sign-off, whole run | SIGNOFF PASS | FAIL on one item, `clocks` port skew at SS: 73 ps against 62.5 ps | `signoff run signoff/ere_bank.toml`, db9c921 |
+| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +17.5 ps, +6.0 ps | same |
+| Bank static IR drop, its 1% share of 3% | at most 1% | 0.37% on VDD, 0.36% on VSS | same |
+| Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers; the deck ran on 39 of 192 windows) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
+| Bank power, workload at TT | none | 39.6 mW, 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
+| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, db9c921 |
+| Bank utilization at the final database | 54% | 54.7% | `check_floorplan.tcl` on the final database, db9c921 |
+| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, db9c921 |
+| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.38% | `check_cells.py` on the final database, db9c921 |
+| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +102.3 ps | `make place-top`, db9c921 |
+| Top setup and hold after global route, SS and FF | not negative | +11.8 ps, +6.5 ps, no overflow | `make final-top`, global route, db9c921 |
 | Top outline | about 1.6:1, channels at most 12 um | 475.2 x 291.6 um (1.63), 11.52 um | `make check-floorplan`, bd3591a |
-| Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | CI, bd3591a |
-| Setup and hold with parasitics, IR drop, DRC, LVS, equivalence, gate simulation, flat timing | the specification's | not run yet | |
+| Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels, db9c921 |
+| Top sign-off, flat timing, top scan shift on final netlists | the specification's | not run yet | |
 
 The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
@@ -74,7 +83,13 @@ deep behind about a hundred clock gates, so every path between branches
 carries about 30 ps of OCV pessimism, and the clock gates of the input FIFO
 are clocked about 230 ps ahead of the flops; with the bank widened for the
 1.6:1 top, lanes 0, 3, 5 and 7 sit beside their SRAMs rather than above
-them; the top's unit tests that ran against a behavioural stand-in of the
+them; in `shift` the reset bypass takes `core_rst_n` (4 ns budget on
+`core_clk`) straight to the APB side's synchronizer of the core reset, whose
+1.25 ns crossing bound it cannot meet, and a false path is not accepted
+there because the crossing must keep a bound, so the fix belongs in
+`ere_reset_sync` (found by the flat timing check on development netlists);
+the ECO round reroutes every signal net, since a partial reroute failed,
+which costs a full detailed route; the top's unit tests that ran against a behavioural stand-in of the
 bank are not kept, because the project carries no stand-in.
 
 ## Building and testing
