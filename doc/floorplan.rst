@@ -21,7 +21,9 @@ Stage  Database       Work
 5      5_cts          clock tree, SRAM clock pins on leaf twins, setup and hold repair
 6      6_groute       global route, repair against its parasitics
 7      7_droute       fill and decap, then detailed route
-8      8_eco          setup and hold repair on extracted parasitics, touched nets rerouted
+8      8_eco          chain input buffers, port registers moved nearer the mean
+                      clock arrival, setup and hold repair on extracted
+                      parasitics, then every signal net routed again
 9      final          hand-off DEF, netlist and SPEF, then the GDS from KLayout
 =====  =============  ===========================================================
 
@@ -164,6 +166,15 @@ load. The flops' latencies at SS lie between 400 and 500 ps. After the tree,
 the constraints are read again with ``::clock_tree_built`` set, so that the
 port budgets count from the registers' mean arrival, and setup and then hold
 are repaired at both corners with a hold margin of 8 ps.
+
+The plain registers ahead of the root gate are only ``bank_enable`` and
+``bank_reset_n``, since the gate itself needs them. The tree builder pads
+their branch with a chain of about a hundred delay buffers, and it
+overshoots by about 75 ps at SS, more than the 62.5 ps that a port register
+may stand from the port registers' mean. The ECO round therefore moves every
+port register that lies more than 50 ps from that mean up its own branch,
+through buffers alone, to the net whose arrival lies nearest the mean, and
+removes the tree buffers that are left with no load.
 
 Scan
 ~~~~

@@ -170,19 +170,40 @@ input delay of 0 ps from the mean clock arrival. In the second run both
 checks pass.
 
 ``bank_enable`` drives the root clock gate, so its flop is clocked ahead of
-that gate, on the branch that the tree builder pads with delay buffers to
-meet the gated branches. It and one other port register land 73 ps from
-the port registers' mean at SS, over the limit of 62.5 ps, and the miss is
-listed in ``signoff/pending``.
+that gate, together with ``bank_reset_n``, on a branch that the tree builder
+padded with a chain of about a hundred delay buffers to meet the gated
+branches. Both landed 73 ps from the port registers' mean at SS, over the
+limit of 62.5 ps. The ECO round now finds the port registers itself (the
+2,351 registers that a port reaches through logic alone, the same count as
+sign-off's), and moves each one that lies more than 50 ps from their mean up
+its own branch, through buffers alone, to the net whose arrival lies nearest
+the mean::
 
-==========================  ===================  ===================
-Check                       First run            Second run
-==========================  ===================  ===================
-slack, worst hold           -86.4 ps (shift)     +6.0 ps
-slack, worst setup          +18.3 ps             +17.5 ps
-electrical                  4 ports unbuffered   pass
-clocks, port skew at SS     74.9 ps              73.3 ps
-IR drop                     pass                 0.37% on VDD (limit 1%)
-DRC, LVS                    pass                 pass
-verdict                     FAIL                 FAIL (clocks only)
-==========================  ===================  ===================
+   eco: 2351 port registers, mean clock arrival 394.3 ps
+   eco: a1_update$_SDFF_PN0_ clocked from clknet_2_0_0_clk_regs, 395.0 ps for 445.2 ps
+   eco: bank_enable$_DFF_P_ clocked from delaynet_99_core_clk, 386.2 ps for 471.1 ps
+   eco: bank_reset_n$_DFF_P_ clocked from delaynet_99_core_clk, 386.4 ps for 471.0 ps
+
+Its own timer reads about 27 ps later than sign-off's at every register,
+which does not change the differences. The first attempt left the two tree
+buffers that had fed ``bank_enable`` and ``bank_reset_n`` with no load, and
+the router stopped on them (``DRT-0222 Pin clkbuf_1_0__f_core_clk_regs/Y is
+not visited by any guide``), so such buffers are now removed with their
+nets. The third run then passed the port skew at 33 ps.
+
+========================  ==================  ==================  ==================
+Check                     First run           Second run          Third run
+========================  ==================  ==================  ==================
+slack, worst hold         -86.4 ps (shift)    +6.0 ps             +5.9 ps
+slack, worst setup        +18.3 ps            +17.5 ps            +20.4 ps
+electrical                4 ports unbuffered  pass                pass
+clocks, port skew at SS   74.9 ps             73.3 ps             33.1 ps
+IR drop, VDD              pass                0.37% (limit 1%)    0.29%
+DRC, LVS                  pass                pass                pass
+verdict                   FAIL                FAIL (clocks)       FAIL (stale row)
+========================  ==================  ==================  ==================
+
+The third run failed only because the pending row for the port skew had
+nothing left under it. With the row removed, the fourth whole run ended::
+
+   SIGNOFF PASS ere_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -32,4 +32,9 @@ ere_bank    detailed route   163101e     +22.9     0         +2.0    0         0
 ere_bank    ECO              163101e     failed    n/a       n/a     0         n/a    150.3 x 114.5    bank_gds
 ere_bank    ECO              163101e     +22.9     0         +2.0    0         0      150.3 x 114.5    bank_gds
 ere_bank    sign-off         163101e     +17.5     0         +6.0    0         0      150.3 x 114.5    bank_gds
+ere_bank    sign-off         163101e     +20.4     0         +5.9    0         0      150.3 x 114.5    bank_gds
+ere         placement (6)    163101e     +102.3    0         n/a     n/a       n/a    475.2 x 287.3    top_route
+ere         clock tree (6)   163101e     +28.3     0         +4.4    n/a       n/a    475.2 x 287.3    top_route
+ere         global route     163101e     +11.8     0         +6.5    0         n/a    475.2 x 287.3    top_route
+ere         detailed route   163101e     stopped   n/a       n/a     0         1,653  475.2 x 287.3    top_route
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

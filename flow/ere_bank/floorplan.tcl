@@ -113,10 +113,8 @@ foreach inst $order gap $gaps x $origins position {0 1 2 3 4 5 6 7 8} {
 
 set row_halo_x 0.3
 set row_halo_y 1.08
-# No rows in the SRAM channels. Their rails met the channel's M5 straps in a
-# wall of via stacks every row, and the router found no way from the SRAM
-# pins out of the channel (DRT-0255, run record Bank to GDS). The pins now
-# escape on M4 and M5 to the logic above the SRAMs.
+# No rows in the SRAM channels, which carry the pins' wiring out to the
+# logic above the SRAMs
 set row_min_width 6.0
 
 # Pins, all on the north edge on M5, bus bits in order. Each lane's gradient

@@ -11,9 +11,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs: M5 straps across their M4 supply pins
-# Three pairs, centred on the macro, leave 2.15 um of free M5 beside the pin
-# edge in either orientation. A pair 0.44 um from the pins of the R0 SRAMs
-# left the router no way up from them (DRT-0255, run record Bank to GDS).
+# Three pairs, centred on the macro, leave 2.15 um of free M5 over the pin
+# edge in either orientation.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x34 -halo {0.3 1.08 0.3 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 2.209 -number_of_straps 3
 add_pdn_connect -grid sram -layers {M4 M5}

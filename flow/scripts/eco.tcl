@@ -52,6 +52,113 @@ foreach bterm [$block getBTerms] {
   puts "eco: $name buffered, hold timed on $clock"
 }
 
+# Port registers clocked far from their mean. Sign-off holds every register
+# on a port path to 5% of the period from the mean arrival at SS. The bank's
+# bank_enable sits on the tree of ungated registers ahead of the root clock
+# gate, which the tree builder pads with delay buffers to meet the gated
+# branches, and it landed 73 ps late. Such a register is moved up its own
+# branch, through buffers alone, to the net whose arrival lies nearest the
+# mean.
+proc port_registers {block} {
+  set registers [dict create]
+  set seen [dict create]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    # Clocks, the scan ports that the functional mode holds, and the APB
+    # ports, whose registers have a clock of their own
+    if {[$bterm getName] in {core_clk apb_clk} || [regexp {^(scan|apb)_} [$bterm getName]]} continue
+    lappend front [list [$bterm getIoType] $net]
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+      lassign $entry direction net
+      if {[dict exists $seen $direction/[$net getName]]} continue
+      dict set seen $direction/[$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set input [$iterm isInputSignal]
+        if {($direction eq "INPUT") != $input} continue
+        if {[string match ICG* [$master getName]]} continue
+        if {[$master isSequential]} {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND CLOCK}} continue
+          if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction ne "INPUT" && [$other isInputSignal])} {
+            lappend next [list $direction $other_net]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $registers]
+}
+
+set arrivals {}
+foreach inst [port_registers $block] {
+  set clock_pin [get_pins -quiet [$inst getName]/CLK]
+  if {$clock_pin eq ""} continue
+  lappend arrivals [list $inst [get_property $clock_pin arrival_max_rise]]
+}
+set mean 0.0
+foreach entry $arrivals {
+  set mean [expr {$mean + [lindex $entry 1]}]
+}
+set mean [expr {$mean / max(1, [llength $arrivals])}]
+# Moved from 4% of the period, a margin under the 5% that sign-off holds
+set skew_limit [expr {0.04 * 1250}]
+puts [format "eco: %d port registers, mean clock arrival %.1f ps" [llength $arrivals] $mean]
+foreach entry $arrivals {
+  lassign $entry inst arrival
+  if {$arrival - $mean <= $skew_limit} continue
+  set clock_iterm [$inst findITerm CLK]
+  set best [$clock_iterm getNet]
+  set best_arrival $arrival
+  set driver [[$clock_iterm getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    set upstream_driver [$upstream getFirstOutput]
+    if {$upstream_driver eq "NULL"} break
+    set upstream_arrival [get_property [get_pins [[$upstream_driver getInst] getName]/[[$upstream_driver getMTerm] getName]] arrival_max_rise]
+    if {abs($upstream_arrival - $mean) < abs($best_arrival - $mean)} {
+      set best $upstream
+      set best_arrival $upstream_arrival
+    }
+    set driver $upstream_driver
+  }
+  set old_net [$clock_iterm getNet]
+  if {$best eq $old_net} continue
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  puts [format "eco: %s clocked from %s, %.1f ps for %.1f ps" [$inst getName] [$best getName] $best_arrival $arrival]
+
+  # A tree buffer left with no load goes, with its net, or the router stops
+  # on a driver that no guide reaches
+  while {[$old_net getFirstOutput] ne "NULL"} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set buffer [[$old_net getFirstOutput] getInst]
+    if {$loads > 0 || ![string match BUF* [[$buffer getMaster] getName]]} break
+    set upstream [[$buffer findITerm A] getNet]
+    puts "eco: [$buffer getName] drives nothing now and is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    set old_net $upstream
+  }
+}
+
 # Where each cell stands before the repairs
 set before [dict create]
 foreach inst [$block getInsts] {

@@ -24,17 +24,21 @@ The design is **not signed off**, and RTL freeze has not been declared. The
 RTL, the reference model, the testbench and both protocol models are
 complete, and coverage runs in CI.
 
-The bank is routed and has its GDS. Its whole `signoff run` passes every
-check but one: two port registers are clocked 73 ps from the mean at SS,
-against a limit of 62.5 ps (`signoff/pending`). Its own checks on the final
-database pass (scan shift, approved list and SLVT, floorplan). The bank's
-run is recorded in `runs/signoff.csv`.
+The bank `ere_bank` is routed, has its GDS and views, and gives
+**SIGNOFF PASS** in a whole `signoff run` (every check passed or had nothing
+to judge). Its own checks on the final database pass too (scan shift,
+approved list and SLVT, floorplan). Its run is recorded in
+`runs/signoff.csv`. Those figures come from the layout built at commit
+db9c921 with the ECO round of the commit that records them; the flow's
+bank scripts changed after that only in comments.
 
 The top has been placed, clock-tree built and globally routed against the
-routed bank's views, but its detailed route had not finished at this
-commit, so the top has no GDS, no whole `signoff run`, and the flat timing
-of both levels has not run on final netlists. The run records *Bank to GDS*
-and *Top placement* give the history.
+routed bank's views (no overflow), but its detailed route did not converge:
+5,188 of its violations are M3 shorts against the via stacks that join the
+spine's M2 rails straight to the M9 straps. The top therefore has no GDS and
+no whole `signoff run`, and the flat timing of both levels has not run on
+final netlists. The run records *Bank to GDS* and *Top clock tree and
+routing* give the history, and `signoff/pending` lists both open points.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (48,055 now, with the twelve-entry FIFO that six banks need for the ingress
@@ -57,18 +61,20 @@ synthesis and the bank count* gives the figures.
 | Scan chains shift | every chain | bank 4 of 4, top 28 of 28, on placed netlists | `make check-scan`, cdc2147 (placed databases, not final) |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank sign-off, whole run | SIGNOFF PASS | FAIL on one item, `clocks` port skew at SS: 73 ps against 62.5 ps | `signoff run signoff/ere_bank.toml`, db9c921 |
-| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +17.5 ps, +6.0 ps | same |
-| Bank static IR drop, its 1% share of 3% | at most 1% | 0.37% on VDD, 0.36% on VSS | same |
-| Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers; the deck ran on 39 of 192 windows) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
-| Bank power, workload at TT | none | 39.6 mW, 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
-| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, db9c921 |
-| Bank utilization at the final database | 54% | 54.7% | `check_floorplan.tcl` on the final database, db9c921 |
-| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, db9c921 |
-| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.38% | `check_cells.py` on the final database, db9c921 |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/ere_bank.toml`, this landing |
+| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +20.4 ps, +5.9 ps | same |
+| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 33.1 ps | same |
+| Bank static IR drop, its 1% share of 3% | at most 1% | 0.29% | same |
+| Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
+| Bank power, workload at TT | none | 39.5 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
+| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, this landing |
+| Bank utilization at the final database | 54% | 54.7% | `check_floorplan.tcl` on the final database, this landing |
+| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, this landing |
+| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.38% | `check_cells.py` on the final database, this landing |
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +102.3 ps | `make place-top`, db9c921 |
 | Top setup and hold after global route, SS and FF | not negative | +11.8 ps, +6.5 ps, no overflow | `make final-top`, global route, db9c921 |
-| Top outline | about 1.6:1, channels at most 12 um | 475.2 x 291.6 um (1.63), 11.52 um | `make check-floorplan`, bd3591a |
+| Top detailed route | routed, no violation | stopped at 1,653 violations after eight passes | same; open in `signoff/pending` |
+| Top outline | about 1.6:1, channels at most 12 um | 475.2 x 287.3 um (1.65), 11.52 um | `make place-top`, db9c921 |
 | Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels, db9c921 |
 | Top sign-off, flat timing, top scan shift on final netlists | the specification's | not run yet | |
 
@@ -121,6 +127,6 @@ coverage joined it (commit bd3591a). Other targets:
 | `make final-bank final-top` | clock tree, routing, ECO, final database, DEF, netlist, SPEF and GDS |
 | `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then every own check; it has not yet run through on this machine |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then every own check; it has not yet run through on this machine, since the top does not route yet |
 
 `build/` holds every product and is not committed.
