@@ -28,9 +28,9 @@ The bank `ere_bank` is routed, has its GDS and views, and gives
 **SIGNOFF PASS** in a whole `signoff run` (every check passed or had nothing
 to judge). Its own checks on the final database pass too (scan shift,
 approved list and SLVT, floorplan). Its run is recorded in
-`runs/signoff.csv`. Those figures come from the layout built at commit
-db9c921 with the ECO round of the commit that records them; the flow's
-bank scripts changed after that only in comments.
+`runs/signoff.csv`. Those figures come from the layout that the flow of
+commit b5d43f0 builds; the bank's floorplan and grid scripts that ran
+differed from that commit's only in comments.
 
 The top has been placed, clock-tree built and globally routed against the
 routed bank's views (no overflow), but its detailed route did not converge:
@@ -61,16 +61,16 @@ synthesis and the bank count* gives the figures.
 | Scan chains shift | every chain | bank 4 of 4, top 28 of 28, on placed netlists | `make check-scan`, cdc2147 (placed databases, not final) |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/ere_bank.toml`, this landing |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/ere_bank.toml`, b5d43f0 |
 | Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +20.4 ps, +5.9 ps | same |
 | Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 33.1 ps | same |
 | Bank static IR drop, its 1% share of 3% | at most 1% | 0.29% | same |
 | Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
 | Bank power, workload at TT | none | 39.5 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
-| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, this landing |
-| Bank utilization at the final database | 54% | 54.7% | `check_floorplan.tcl` on the final database, this landing |
-| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, this landing |
-| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.38% | `check_cells.py` on the final database, this landing |
+| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, b5d43f0 |
+| Bank utilization at the final database | 54% | 54.7% | `check_floorplan.tcl` on the final database, b5d43f0 |
+| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, b5d43f0 |
+| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.38% | `check_cells.py` on the final database, b5d43f0 |
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +102.3 ps | `make place-top`, db9c921 |
 | Top setup and hold after global route, SS and FF | not negative | +11.8 ps, +6.5 ps, no overflow | `make final-top`, global route, db9c921 |
 | Top detailed route | routed, no violation | stopped at 1,653 violations after eight passes | same; open in `signoff/pending` |
