@@ -50,10 +50,20 @@ strap and close about a quarter of the spine's M3 tracks, and the cells
 placed under a strap can reach no M3 track at all. The bank, whose rails
 meet narrow M5 straps, routed clean with the same router settings.
 
-The next run gives the top's spine the bank's kind of grid (narrow M5
-straps on the rails and M6 straps above them, stacked up to the M9 straps
-only at their crossings), so that the stacks under the M9 straps no longer
-cover M3. Of the other violations, 1,791 are between signal nets alone,
+To test that, the grid of the same global-routed database was rebuilt in a
+scratch session with the stacks from M2 to M9 limited to two columns of
+cuts (``add_pdn_connect -max_columns 2``), and routed for two passes:
+
+==================  ===============  ===============  ==================
+Grid                Iteration 0      Iteration 1      Against the supply
+==================  ===============  ===============  ==================
+full-width stacks   21,783           7,440            5,244 (after three)
+two-column stacks   12,128           1,315            69
+==================  ===============  ===============  ==================
+
+The top's grid script now limits those stacks to two columns. The drop
+analysis of the changed grid has not run yet, since the top has no final
+database. In the first route, 1,791 violations were between signal nets alone,
 mostly on M2 to M4, at the west end (700 of them at x below 100 um, where
 ingress and distributor stand) and around x = 300 to 350 um (582). Those
 are for the next run to show again once the grid no longer crowds M3.

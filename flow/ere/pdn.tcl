@@ -10,7 +10,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+# Two columns of cuts a stack, so that the landings under each 1.6 um strap
+# leave M3 open. Full-width stacks closed it, and detailed route left 5,188
+# M3 shorts against them (run record Top clock tree and routing).
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # M8 straps lie only over the banks, in the gaps between the banks' M6 strap
 # pairs, so that no M8 strap stands in the way of a stack to a rail or to an

@@ -35,7 +35,10 @@ differed from that commit's only in comments.
 The top has been placed, clock-tree built and globally routed against the
 routed bank's views (no overflow), but its detailed route did not converge:
 5,188 of its violations are M3 shorts against the via stacks that join the
-spine's M2 rails straight to the M9 straps. The top therefore has no GDS and
+spine's M2 rails straight to the M9 straps. With those stacks limited to
+two columns of cuts, a scratch route fell from 7,440 to 1,315 violations
+after two passes, and the grid script now does so, but the top has not been
+rerun with it. The top therefore has no GDS and
 no whole `signoff run`, and the flat timing of both levels has not run on
 final netlists. The run records *Bank to GDS* and *Top clock tree and
 routing* give the history, and `signoff/pending` lists both open points.
