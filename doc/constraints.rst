@@ -62,7 +62,10 @@ Both clocks are created at 10 ns under their functional names, and
 together with the APB ports and ``apb_rst_n``. All other chains, ingress,
 egress, ``core_rst_n`` and ``eg_rst_n`` belong to ``core_clk``. With
 ``scan_en`` high the reset synchronizers are bypassed, so the reset ports are
-timed like any other input here.
+timed like any other input here. The APB side's copy of the core reset is
+taken from the core synchronizer's second flop, ahead of the bypass, so it
+crosses to ``apb_clk`` from a register under the 1250 ps bound as in
+``func``.
 
 Exceptions
 ----------

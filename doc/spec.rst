@@ -176,6 +176,9 @@ one signal resets the logic synchronously and gates the ports (``inN_ready``,
 in reset, and no register sees a port change at an arbitrary time (second
 review, case 1). In scan shift the synchronizer is bypassed by a multiplexer
 on ``scan_en``. The six synchronizer flops are kept out of the scan chains.
+The APB side learns that the core is in reset from the core synchronizer's
+second flop, taken before the bypass, so that crossing starts at a
+``core_clk`` register in both modes.
 
 The core reset reaches each bank as ``rst_n`` through one register per bank
 at the top and the bank's own pin register, so a bank leaves reset two cycles

@@ -52,6 +52,7 @@ module ere
 
   // Resets
   logic                             core_reset_n;
+  logic                             core_reset_sync_n;
   logic                             link_reset_n;
   logic                             apb_reset_n;
   logic                             bank_live_q;
@@ -144,21 +145,24 @@ module ere
     .clk(core_clk),
     .scan_en(scan_en),
     .rst_in_n(core_rst_n),
-    .rst_out_n(core_reset_n)
+    .rst_out_n(core_reset_n),
+    .rst_sync_n(core_reset_sync_n)
   );
 
   ere_reset_sync u_link_reset_sync (
     .clk(core_clk),
     .scan_en(scan_en),
     .rst_in_n(eg_rst_n),
-    .rst_out_n(link_reset_n)
+    .rst_out_n(link_reset_n),
+    .rst_sync_n()
   );
 
   ere_reset_sync u_apb_reset_sync (
     .clk(apb_clk),
     .scan_en(scan_en),
     .rst_in_n(apb_rst_n),
-    .rst_out_n(apb_reset_n)
+    .rst_out_n(apb_reset_n),
+    .rst_sync_n()
   );
 
   // The banks leave reset one edge after the top and can show values from
@@ -368,7 +372,7 @@ module ere
     .pready(apb_pready),
     .pslverr(apb_pslverr),
     .irq(apb_irq),
-    .core_rst_n(core_reset_n),
+    .core_rst_n(core_reset_sync_n),
     .request(request),
     .hold_addr(hold_addr),
     .hold_wdata(hold_wdata),

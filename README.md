@@ -92,12 +92,7 @@ deep behind about a hundred clock gates, so every path between branches
 carries about 30 ps of OCV pessimism, and the clock gates of the input FIFO
 are clocked about 230 ps ahead of the flops; with the bank widened for the
 1.6:1 top, lanes 0, 3, 5 and 7 sit beside their SRAMs rather than above
-them; in `shift` the reset bypass takes `core_rst_n` (4 ns budget on
-`core_clk`) straight to the APB side's synchronizer of the core reset, whose
-1.25 ns crossing bound it cannot meet, and a false path is not accepted
-there because the crossing must keep a bound, so the fix belongs in
-`ere_reset_sync` (found by the flat timing check on development netlists);
-the ECO round reroutes every signal net, since a partial reroute failed,
+them; the ECO round reroutes every signal net, since a partial reroute failed,
 which costs a full detailed route; the top's unit tests that ran against a behavioural stand-in of the
 bank are not kept, because the project carries no stand-in.
 
