@@ -44,3 +44,18 @@ injection armed for an inactive bank was lost, because the arm pulse met the
 bank's stopped clock, and ``INJECT.ARM`` then stayed set. The arm pulse now
 waits until the bank is active, and the ``errors`` run checks it (commit
 ``41c4d82``). Coverage and gate simulation have not been run yet.
+
+The whole sign-off run of the bank at commit ``b5d43f0`` left one more control
+survivor, ``bank_reset_n`` stuck at 1 in the reset of ``a1_update``
+(``rtl/ere_bank.sv``, line 381). It shows at no port, because the bank's reset
+always lasts at least two edges. The core reset port must be held low for two
+cycles (Interface of the reduce engine, Resets), and the synchronizer and the
+two registers on the way to ``bank_reset_n`` keep that width. A stopped bank
+sees both edges too, because the root clock gate is open while
+``bank_reset_n`` is low. At the first reset edge the mutant loads
+``a1_update`` from the update in stage C while ``c_update`` and ``a2_update``
+are cleared. Stage C is empty at the second edge, which clears ``a1_update``
+before the update reaches A2 or the SRAMs. Only the A2 copies of the bucket,
+key and old check bits are left different, and they are read only while A2
+holds an op that has just loaded them. Initialization and everything after it
+are the same as in the unmutated bank.

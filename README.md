@@ -92,7 +92,9 @@ deep behind about a hundred clock gates, so every path between branches
 carries about 30 ps of OCV pessimism, and the clock gates of the input FIFO
 are clocked about 230 ps ahead of the flops; with the bank widened for the
 1.6:1 top, lanes 0, 3, 5 and 7 sit beside their SRAMs rather than above
-them; the ECO round reroutes every signal net, since a partial reroute failed,
+them; a reset held low for exactly the two cycles that the interface asks,
+whose first edge falls in the synchronizer's resolution time, gives the
+logic only one clean reset edge, which three cycles would cover; the ECO round reroutes every signal net, since a partial reroute failed,
 which costs a full detailed route; the top's unit tests that ran against a behavioural stand-in of the
 bank are not kept, because the project carries no stand-in.
 
