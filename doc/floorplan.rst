@@ -21,9 +21,12 @@ Stage  Database       Work
 5      5_cts          clock tree, SRAM clock pins on leaf twins, setup and hold repair
 6      6_groute       global route, repair against its parasitics
 7      7_droute       fill and decap, then detailed route
-8      8_eco          chain input buffers, port registers moved nearer the mean
-                      clock arrival, setup and hold repair on extracted
-                      parasitics, then every signal net routed again
+8      8_eco          chain input buffers, shift hold of the reset ports, early
+                      input hold at a level with hardened blocks, port
+                      registers moved nearer the mean clock arrival, far
+                      registers on a leaf buffer of their own, slew, setup
+                      and hold repair on extracted parasitics, then every
+                      signal net routed again
 9      final          hand-off DEF, netlist and SPEF, then the GDS from KLayout
 =====  =============  ===========================================================
 

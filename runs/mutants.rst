@@ -59,3 +59,14 @@ before the update reaches A2 or the SRAMs. Only the A2 copies of the bucket,
 key and old check bits are left different, and they are read only while A2
 holds an op that has just loaded them. Initialization and everything after it
 are the same as in the unmutated bank.
+
+The first whole sign-off run of the top (commit ``f8cf6b0`` with the
+configuration of the next commit) drew its mutants from the banks as well
+and left two survivors, both in the bank's root clock gate:
+``u_root_gate.test_enable`` stuck at 1, and ``init_done`` stuck at 1 in
+its enable. The first keeps a bank's clock running whenever it is gated
+off, and the second also stops the clock of a disabled bank while its
+initialization is pending. Every bench run, those that disable banks
+included, passed with either, and a disabled bank takes no update, so we
+expect them to show only in power, like the root gate's survivor above.
+This has been reasoned, not simulated cycle by cycle.

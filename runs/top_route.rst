@@ -68,4 +68,94 @@ mostly on M2 to M4, at the west end (700 of them at x below 100 um, where
 ingress and distributor stand) and around x = 300 to 350 um (582). Those
 are for the next run to show again once the grid no longer crowds M3.
 
-The top therefore has no detailed route, no GDS and no whole sign-off run.
+Run with the two-column stacks
+------------------------------
+
+The top was then run again from its floorplan with the changed grid, at
+commit ``f8cf6b0`` (whose reset synchronizer change added three cells).
+The clock tree placed 8,079 hold buffers for 4,126 endpoints, and global
+route had no overflow (M2 25.3%, M3 12.6%, M4 28.9% of their resources)::
+
+   clock tree, after repair:   worst slack max +30.0, worst slack min +4.6
+   global route, after repair: worst slack max +6.7,  worst slack min +6.1
+
+The detailed route converged in seven passes and 70 minutes, with no net
+left unrouted:
+
+==========  =====  =====  ===  ===  ===  ===  ===
+Iteration   0      1      2    3    4    5    6
+==========  =====  =====  ===  ===  ===  ===  ===
+Violations  9,487  1,270  981  13   4    4    0
+==========  =====  =====  ===  ===  ===  ===  ===
+
+The M3 shorts under the M9 straps are gone, and the signal-to-signal
+violations at the west end that the first route showed were cleared by the
+router's own passes.
+
+The ECO round moved no port register and buffered ``scan_in[3]``, and its
+full reroute ended with no violation. The final database holds 30,346
+cells, 0.17% of them SLVT.
+
+First whole sign-off run of the top
+-----------------------------------
+
+``signoff run signoff/ere.toml`` on that layout (commit ``f8cf6b0``) took
+55 minutes, most of it in drc, and failed eight checks. Bench, equivalence,
+coverage, mutants, placement, grid, routing, LVS, power (249.1 mW),
+constraints and the bank's level check passed::
+
+   FAIL  structure    fail unread_input: apb_paddr[0], apb_paddr[1]
+   FAIL  crossings    fail unlisted/func: u_core_reset_sync.rst_sync_n (core_clk) to u_apb.u_core_reset_sync.first (apb_clk)
+   FAIL  electrical   fail slew/func/SS: 15 pins over; worst place6531/Y 0.3689 ns (at most 0.32)
+   FAIL  slack        fail hold/shift/SS: -0.049886 ns, eg_rst_n to u_link_reset_sync/first$_DFF_P_/D
+   FAIL  gatesim      fail synth/test=workload: ... Assertion failed in ere_tb.dut.u_gen_bank[3].u_bank.write_slot
+   FAIL  clocks       fail slew/func/TT: 152.34 ps (at most 60), u_core_regs/bank_active[4]$_SDFFE_PN1P_/CLK; 6 of 4825 pins over
+   FAIL  ir           fail drop/VDD: 2.2674 % (at most 2); fail drop/VSS: 2.7706 % (at most 2)
+   FAIL  drc          fail rule/M7.W.2: 436 of 'Max. horizontal width of M7 : 640nm'
+
+Setup slack was +3.2 ps. The causes, and what followed:
+
+- The two low APB address bits are the byte offset, which the registers
+  ignore. They are now listed as unread inputs, with that reason.
+- The reset synchronizer's new output (``rst_sync_n``) gave the crossing
+  to the APB side a new net name. The crossing entry now names it.
+- Fifteen nets that placement buffered by estimate have slews up to
+  369 ps on their routed wires. The flow's repairs after routing only
+  timed them. The ECO now runs ``repair_design`` on the extracted wires,
+  without its long-wire rule.
+- The reset ports are asynchronous in ``func``, so no stage repaired
+  their hold, but in ``shift`` the tester drives them on the shift clock.
+  The ECO now times their hold against their synchronizer's clock, as it
+  does for the chain inputs.
+- Six registers of one gated group (``u_core_regs.bank_active``) stood
+  about 100 um from their leaf buffer. The ECO now gives registers more
+  than 80 um from their leaf driver a buffer of their own at their centre.
+- The gate-level runs use the banks' RTL, whose assertions are checked
+  whenever the bank is out of reset. From a random or all-ones start the
+  bank's reset register starts high, so the assertions judge the state
+  before the first reset. Gating them on a reset having been seen changes
+  the bank's synthesized netlist (the line numbers in its source
+  attributes, and 47,561 cells against 48,055 in a scratch synthesis),
+  which would rebuild the bank and then the top, so it waits for the next
+  bank build. It is listed in ``signoff/pending``.
+- The drop is highest where the grid is fed worst: VSS at the west end of
+  the spine (19.4 mV at x = 6 um, 44 um from the first VSS bump column),
+  and VDD inside the east banks (15.9 mV). The spine has no M8, so its
+  rails reach the bumps only along the M9 straps, through stacks now two
+  cuts wide. The grid needs M8 straps over the spine and a second look at
+  the stacks. It is listed in ``signoff/pending``.
+- The M7.W.2 markers are the M7 landings of the via stacks from the banks'
+  M6 pins to the M9 straps, which span the 1.6 um strap. Limiting those
+  stacks to two columns of cuts, as for the rails, should keep the
+  landings under 640 nm, but it has not been tried. Both grid faults need
+  the top to be run again from its grid stage, so they are listed in
+  ``signoff/pending``.
+
+Flat timing of the final netlists (``make check-flat``) passed setup in
+every mode and corner and missed hold at ports: func SS -13 ps (22
+endpoints), func FF -24 ps (304 endpoints, at ``in0_grad``, ``in0_key``,
+``in1_key`` and ``eg_credit``), shift SS -33 ps and shift FF -16 ps (both
+``eg_rst_n``). In the flat view the mean clock arrival also covers the
+42,144 bank registers, and it lies earlier than the top's own mean, so the
+inputs' hold window moves. The ECO now repairs the hold of the core inputs
+of a level with hardened blocks 30 ps early.

@@ -1,5 +1,5 @@
 # Top level ere: implementation
-include = "signoff/ere.limits.toml"
+include = ["signoff/ere.limits.toml", "signoff/ere_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -53,13 +53,19 @@ reason = "held stable while the request is raised; the core takes them only once
 # Core to APB
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs*acknowledge", "u_core_regs*irq_level", "u_core_reset_sync*second"]
+from = ["u_core_regs*acknowledge", "u_core_regs*irq_level", "u_core_reset_sync*rst_sync_n"]
 reason = "acknowledge level, interrupt level and the core's synchronized reset, each taken by its ere_sync in u_apb"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs*read_data", "u_core_regs*read_error"]
 reason = "held stable while the acknowledge is raised; the APB side takes them only once the acknowledge has passed u_acknowledge_sync"
+
+# APB address
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte offset in the two low address bits is ignored, as the port table states"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -71,3 +77,9 @@ reason = "scan flops, the four top chains and the clock gates' test enables are 
 module = "ere_bank_protect"
 text = ["end else if (|uncorrectable) begin"]
 reason = "A squash comes only from a stored word with bad parity, and no write reaches that word before the recovery scan reads it again, so the scan always finds a bad word."
+
+# The bump feed points follow the grid, so the committed list is held to the
+# one that the flow writes from the final database
+[[rebuilt]]
+committed = "signoff/ere_bumps.toml"
+built = "build/ere/pnr/bumps.toml"

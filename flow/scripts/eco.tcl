@@ -52,6 +52,64 @@ foreach bterm [$block getBTerms] {
   puts "eco: $name buffered, hold timed on $clock"
 }
 
+# Reset ports. Each enters its synchronizer's first flop and bypass, and the
+# functional constraints give it no hold check, as an asynchronous input. In
+# shift the synchronizers are bypassed and the tester drives the reset ports
+# on the shift clock, so that flop's hold is timed there (sign-off of the
+# top: eg_rst_n -50 ps at SS in shift). It is repaired here against the mean
+# arrival of the flop's own clock, as for the chain inputs.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads [$net getITerms]
+  while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set through {}
+    foreach iterm [[[[[lindex $loads 0] getInst] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend through $iterm
+      }
+    }
+    set loads $through
+  }
+  set flop ""
+  foreach iterm $loads {
+    if {[regexp {^u_[a-z]+_reset_sync/first} [[$iterm getInst] getName]]} {
+      set flop [$iterm getInst]
+    }
+  }
+  if {$flop eq ""} continue
+  set name [$bterm getName]
+  set clock [get_property [lindex [get_property [get_pins [$flop getName]/CLK] clocks] 0] full_name]
+  set port [get_ports $name]
+  unset_path_exceptions -hold -from $port
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
+  set_input_delay {*}[at_mean_arrival $clock] -max 0 $port
+  puts "eco: $name hold timed on $clock at [$flop getName]"
+}
+
+# Input hold margin of a level that holds hardened blocks. Its ports count
+# from the mean arrival over its own registers, but across the hierarchy the
+# mean also covers the blocks' registers, and flat timing of the top put it
+# up to 24 ps earlier (FF), so the ingress and credit inputs missed hold
+# there by up to that much. Their hold is repaired 30 ps early.
+set hardened 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeram7_256x34"} {
+    set hardened 1
+  }
+}
+if {$hardened} {
+  set port_hold_margin 30
+  set early_inputs {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(core_clk|apb_clk|scan_|apb_|.*_rst_n$)} $name]} continue
+    lappend early_inputs $name
+  }
+  set_input_delay {*}[at_mean_arrival core_clk] -min -$port_hold_margin [get_ports $early_inputs]
+  puts "eco: [llength $early_inputs] core inputs repaired for hold $port_hold_margin ps early"
+}
+
 # Port registers clocked far from their mean. Sign-off holds every register
 # on a port path to 5% of the period from the mean arrival at SS. The bank's
 # bank_enable sits on the tree of ungated registers ahead of the root clock
@@ -159,6 +217,50 @@ foreach entry $arrivals {
   }
 }
 
+# Registers far from their clock leaf. The tree builder left six registers
+# of one gated group about 100 um from their leaf buffer, and their clock
+# slew was 152 ps at TT (sign-off holds 60). Registers more than 80 um from
+# their leaf driver get a buffer of the driver's type at their centre.
+set far_limit [dbu 80]
+set far_groups 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set origin [[$driver getInst] getLocation]
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set location [[$iterm getInst] getLocation]
+    if {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1]) > $far_limit} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+  set x 0
+  set y 0
+  foreach iterm $far {
+    set location [[$iterm getInst] getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  set name eco_far_clock_$far_groups
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+  $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  puts "eco: [llength $far] registers on [$net getName] moved to $name"
+  incr far_groups
+}
+
 # Where each cell stands before the repairs
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -167,6 +269,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance on extracted wires. The long-wire rule is left out,
+# since placement already buffered by length.
+repair_design -max_wire_length 10000
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

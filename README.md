@@ -9,7 +9,7 @@ arbiter, flush, APB registers) and the bank partition `ere_bank` (input FIFO,
 read-modify-write pipeline over nine 256x34 SRAMs, eight FP32 lanes,
 parity-sharing protection), hardened once and placed six times.
 
-![Placed top with six banks, coloured by module](runs/ere_place.png)
+![Routed top with six banks, its logic coloured by module](runs/ere_final.png)
 
 The design is described in
 [Embedding-gradient reduce engine: specification](doc/spec.rst), its ports and
@@ -25,23 +25,27 @@ RTL, the reference model, the testbench and both protocol models are
 complete, and coverage runs in CI.
 
 The bank `ere_bank` is routed, has its GDS and views, and gives
-**SIGNOFF PASS** in a whole `signoff run` (every check passed or had nothing
-to judge). Its own checks on the final database pass too (scan shift,
-approved list and SLVT, floorplan). Its run is recorded in
-`runs/signoff.csv`. Those figures come from the layout that the flow of
-commit b5d43f0 builds; the bank's floorplan and grid scripts that ran
-differed from that commit's only in comments.
+**SIGNOFF PASS** in a whole `signoff run` (28 checks passed, its figures
+equal to those in `runs/signoff.csv`). Its own checks on the final database
+pass too (scan shift, approved list and SLVT, floorplan). The bank was
+rebuilt from its floorplan at commit f8cf6b0 and came out with the same
+figures as the first signed-off build.
 
-The top has been placed, clock-tree built and globally routed against the
-routed bank's views (no overflow), but its detailed route did not converge:
-5,188 of its violations are M3 shorts against the via stacks that join the
-spine's M2 rails straight to the M9 straps. With those stacks limited to
-two columns of cuts, a scratch route fell from 7,440 to 1,315 violations
-after two passes, and the grid script now does so, but the top has not been
-rerun with it. The top therefore has no GDS and
-no whole `signoff run`, and the flat timing of both levels has not run on
-final netlists. The run records *Bank to GDS* and *Top clock tree and
-routing* give the history, and `signoff/pending` lists both open points.
+The top `ere` is routed (0 violations after seven detailed-route passes,
+once its rail stacks were limited to two columns of cuts), has its GDS, and
+has had one whole `signoff run` (commit f8cf6b0): 22 checks passed and
+eight failed. Two were configuration (the APB byte-offset bits, a renamed
+crossing net) and are fixed, three (slew on 15 placement buffers, six
+registers far from their clock leaf, the reset ports' hold in `shift`) have
+fixes in the ECO stage that have not yet been through sign-off, and three
+stay open in `signoff/pending`: the gate-level runs (the bank RTL's
+assertions judge the state before the first reset), static IR drop (VDD
+2.27%, VSS 2.77% against the top's 2%) and drc (M7.W.2, the M7 landings of
+the stacks from the banks' M6 pins). The last two need the top's grid
+reworked and the top rerun from its grid stage. The flat timing of both
+levels on final netlists met setup everywhere and missed hold at input
+ports by up to 24 ps, which the ECO stage now repairs with a margin. The run
+record *Top clock tree and routing* gives the figures and causes.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (48,055 now, with the twelve-entry FIFO that six banks need for the ingress
@@ -64,22 +68,30 @@ synthesis and the bank count* gives the figures.
 | Scan chains shift | every chain | bank 4 of 4, top 28 of 28, on placed netlists | `make check-scan`, cdc2147 (placed databases, not final) |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `signoff run signoff/ere_bank.toml`, b5d43f0 |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, figures equal to the record | `signoff run signoff/ere_bank.toml`, b5d43f0, and again on the rebuild at f8cf6b0 |
 | Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +20.4 ps, +5.9 ps | same |
 | Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 33.1 ps | same |
 | Bank static IR drop, its 1% share of 3% | at most 1% | 0.29% | same |
 | Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
 | Bank power, workload at TT | none | 39.5 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
-| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, b5d43f0 |
+| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, b5d43f0 and f8cf6b0 |
 | Bank utilization at the final database | 54% | 54.7% | `check_floorplan.tcl` on the final database, b5d43f0 |
 | Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, b5d43f0 |
 | Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.38% | `check_cells.py` on the final database, b5d43f0 |
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +102.3 ps | `make place-top`, db9c921 |
-| Top setup and hold after global route, SS and FF | not negative | +11.8 ps, +6.5 ps, no overflow | `make final-top`, global route, db9c921 |
-| Top detailed route | routed, no violation | stopped at 1,653 violations after eight passes | same; open in `signoff/pending` |
+| Top setup and hold after global route, SS and FF | not negative | +6.7 ps, +6.1 ps, no overflow | `make final-top`, global route, f8cf6b0 |
+| Top detailed route | routed, no violation | 0 violations after seven passes, and 0 after the ECO round's reroute | same |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL, 22 passed, 8 failed (see Status) | `signoff run signoff/ere.toml`, f8cf6b0 |
+| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | setup +3.2 ps; hold -49.9 ps (`eg_rst_n` in `shift`; `func` met) | same |
+| Top static IR drop, its 2% share of 3% | at most 2% | VDD 2.27%, VSS 2.77% | same; open in `signoff/pending` |
+| Top DRC and LVS | no class of error beyond a stock block's | DRC fails M7.W.2 (436 markers in the sampled windows); LVS pass (traced) | same; DRC open in `signoff/pending` |
+| Top power, workload at TT | none | 249.1 mW, each bank at its own run's 39.5 mW | same |
+| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +1 ps (func SS); hold -24 ps (func FF, input ports) | `make check-flat`, f8cf6b0; open in `signoff/pending` |
+| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.17% | `make check-cells-final`, f8cf6b0 |
+| Top floorplan and scan targets, final | every item | 53 items over both levels, none failed | `make check-floorplan-final`, f8cf6b0 |
 | Top outline | about 1.6:1, channels at most 12 um | 475.2 x 287.3 um (1.65), 11.52 um | `make place-top`, db9c921 |
 | Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels, db9c921 |
-| Top sign-off, flat timing, top scan shift on final netlists | the specification's | not run yet | |
+| Top scan shift on the final netlist | every chain shifts | not run on the final netlist yet | |
 
 The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
@@ -127,6 +139,6 @@ coverage joined it (commit bd3591a). Other targets:
 | `make final-bank final-top` | clock tree, routing, ECO, final database, DEF, netlist, SPEF and GDS |
 | `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then every own check; it has not yet run through on this machine, since the top does not route yet |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then every own check; it has not yet run through from a clean checkout; the stages that it runs took about 2 h for the bank and 2 h 20 min for the top, run side by side at eight threads each, before the sign-off runs (17 and 55 minutes) |
 
 `build/` holds every product and is not committed.
