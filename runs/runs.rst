@@ -37,4 +37,9 @@ ere         placement (6)    163101e     +102.3    0         n/a     n/a       n
 ere         clock tree (6)   163101e     +28.3     0         +4.4    n/a       n/a    475.2 x 287.3    top_route
 ere         global route     163101e     +11.8     0         +6.5    0         n/a    475.2 x 287.3    top_route
 ere         detailed route   163101e     stopped   n/a       n/a     0         1,653  475.2 x 287.3    top_route
+ere         clock tree (6)   f8cf6b0     +30.0     0         +4.6    n/a       n/a    475.2 x 287.3    top_route
+ere         global route     f8cf6b0     +6.7      0         +6.1    0         n/a    475.2 x 287.3    top_route
+ere         detailed route   f8cf6b0     +12.3     0         -2.0    0         0      475.2 x 287.3    top_route
+ere_bank    sign-off         f8cf6b0     +20.4     0         +5.9    0         0      150.3 x 114.5    bank_gds
+ere         sign-off         f8cf6b0     +3.2      0         -49.9   0         436    475.2 x 287.3    top_route
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================
