@@ -217,10 +217,21 @@ foreach entry $arrivals {
   }
 }
 
+# Where each cell stands before the repairs
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
 # Registers far from their clock leaf. The tree builder left six registers
 # of one gated group about 100 um from their leaf buffer, and their clock
 # slew was 152 ps at TT (sign-off holds 60). Registers more than 80 um from
-# their leaf driver get a buffer of the driver's type at their centre.
+# their leaf driver get a buffer of the driver's type at their centre. It
+# is added once the incremental global route has started, or the new net
+# gets no guide and stays unrouted.
 set far_limit [dbu 80]
 set far_groups 0
 foreach net [$block getNets] {
@@ -261,14 +272,6 @@ foreach net [$block getNets] {
   incr far_groups
 }
 
-# Where each cell stands before the repairs
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-remove_fillers
-global_route -start_incremental
 # Slew and capacitance on extracted wires. The long-wire rule is left out,
 # since placement already buffered by length.
 repair_design -max_wire_length 10000
@@ -317,5 +320,19 @@ global_connect
 
 detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_eco_drc.rpt]]]]
-puts "eco: $violations routing violations left"
+
+# Signal nets with two pins or more and no wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+puts "eco: $violations routing violations left, [llength $unrouted] nets unrouted"
+if {[llength $unrouted] > 0} {
+  save_stage 8_eco_failed
+  error "signal nets with no wire: [lrange $unrouted 0 9]"
+}
 save_stage 8_eco
