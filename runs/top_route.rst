@@ -159,3 +159,40 @@ endpoints), func FF -24 ps (304 endpoints, at ``in0_grad``, ``in0_key``,
 42,144 bank registers, and it lies earlier than the top's own mean, so the
 inputs' hold window moves. The ECO now repairs the hold of the core inputs
 of a level with hardened blocks 30 ps early.
+
+ECO round and second sign-off run
+---------------------------------
+
+The ECO stage with those repairs (commit ``d64650f``) added 972 hold
+buffers for 422 endpoints and the clock buffer for the six far registers,
+and its reroute converged to 0 violations in about 80 minutes, slower than
+before because of the buffers at the west end. Flat timing and the second
+whole sign-off run on it gave:
+
+==========================  ======================  ======================
+Item                        First run               Second run
+==========================  ======================  ======================
+structure, crossings        fail (configuration)    pass
+hold, ``shift`` at SS       -49.9 ps, ``eg_rst_n``  -12.9 ps, ``scan_in[2]``
+clock slew at TT            152 ps (six pins)       pass, see below
+slew at SS                  15 pins, 369 ps         18 pins, 347 ps
+IR drop, VDD and VSS        2.27%, 2.77%            2.27%, 2.92%
+flat hold, worst            -24 ps (func FF)        -2 ps (func FF)
+parasitics, LVS, routing    pass                    fail, one open net
+==========================  ======================  ======================
+
+The new clock net (``eco_far_clock_0_net``) was created before
+``global_route -start_incremental``, so the router never saw it and left
+it without wire. That is why the clock slew of its six registers now
+passes, and the check is not meaningful until the net is routed. The stage
+now creates the buffer after the incremental route has started and fails
+on any net left without wire; the check, run on this ECO database, lists
+exactly that net. The chain inputs' hold was timed only where the stage
+added their buffer, and at the top placement had already buffered
+``scan_in[0]`` to ``[2]``, so ``scan_in[2]`` kept its -12.9 ps; the stage
+now times every chain input. Neither fix has run yet. ``repair_design``
+found the slew misses but changed nothing, because it judged its moves
+by wire load models (EST-0027), while the nets are BUFx3 placement
+buffers driving 227 to 290 um. Scan shift passed on both final netlists
+(bank 4 of 4, top 28 of 28), and the approved-list, SLVT (0.16%) and
+floorplan checks passed.

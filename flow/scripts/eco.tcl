@@ -35,10 +35,14 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} $name -> index] || [$bterm getNet] eq "NULL"} continue
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  set stem [string map {[ _ ] _} $name]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_FLAVOUR) -net [get_nets [$net getName]] \
-    -buffer_name input_${stem}_buffer -net_name ${stem}_buffered
+  # A port that already has its buffer still needs its hold timed (sign-off
+  # of the top: scan_in[2] -12.9 ps at SS)
+  set buffered [expr {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+  if {!$buffered} {
+    set stem [string map {[ _ ] _} $name]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_$::env(PRIMARY_FLAVOUR) -net [get_nets [$net getName]] \
+      -buffer_name input_${stem}_buffer -net_name ${stem}_buffered
+  }
   set clock core_clk
   dict for {chain_clock chains} $scan_chains {
     if {$index in $chains} {
@@ -49,7 +53,7 @@ foreach bterm [$block getBTerms] {
   unset_case_analysis $port
   set_input_delay {*}[at_mean_arrival $clock] -min 0 $port
   set_input_delay {*}[at_mean_arrival $clock] -max 0 $port
-  puts "eco: $name buffered, hold timed on $clock"
+  puts "eco: $name [expr {$buffered ? {had its buffer} : {buffered}}], hold timed on $clock"
 }
 
 # Reset ports. Each enters its synchronizer's first flop and bypass, and the

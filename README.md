@@ -33,19 +33,22 @@ figures as the first signed-off build.
 
 The top `ere` is routed (0 violations after seven detailed-route passes,
 once its rail stacks were limited to two columns of cuts), has its GDS, and
-has had one whole `signoff run` (commit f8cf6b0): 22 checks passed and
-eight failed. Two were configuration (the APB byte-offset bits, a renamed
-crossing net) and are fixed, three (slew on 15 placement buffers, six
-registers far from their clock leaf, the reset ports' hold in `shift`) have
-fixes in the ECO stage that have not yet been through sign-off, and three
-stay open in `signoff/pending`: the gate-level runs (the bank RTL's
-assertions judge the state before the first reset), static IR drop (VDD
-2.27%, VSS 2.77% against the top's 2%) and drc (M7.W.2, the M7 landings of
-the stacks from the banks' M6 pins). The last two need the top's grid
-reworked and the top rerun from its grid stage. The flat timing of both
-levels on final netlists met setup everywhere and missed hold at input
-ports by up to 24 ps, which the ECO stage now repairs with a margin. The run
-record *Top clock tree and routing* gives the figures and causes.
+has had two whole `signoff run`s. The first (commit f8cf6b0) failed eight
+checks. Its two configuration faults are fixed, and the ECO stage of commit
+d64650f repaired the reset ports' shift hold, the input hold that flat
+timing missed and the six far registers' clock slew. The second run, on
+that ECO round, passes structure, crossings and clocks but fails
+parasitics, LVS and routing on one net that the new ECO step left
+unrouted (fixed in the flow since, not rerun), and still fails slack
+(scan_in[2] -12.9 ps in `shift`, fixed in the flow since, not rerun),
+electrical (18 long nets on small placement buffers), gatesim (the bank
+RTL's assertions judge the state before the first reset), IR drop (VDD
+2.27%, VSS 2.92% against 2%) and, in the first run, drc (M7.W.2 at the
+landings of the stacks from the banks' M6 pins). The grid faults need the
+top rerun from its grid stage. Every open item is in `signoff/pending`
+with its figure and cause, and the run record *Top clock tree and routing*
+gives the details. The layout in `build/` and these figures come from the
+flow of commit d64650f; the ECO fixes committed after it have not run.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (48,055 now, with the twelve-entry FIFO that six banks need for the ingress
@@ -65,7 +68,6 @@ synthesis and the bank count* gives the figures.
 | Protocol models | no error | 6 runs, none | `make model`, 7b36700 |
 | Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency`, 2d4e62d |
 | Accumulate loop | at most 3 cycles | 3 (3 registers) | same |
-| Scan chains shift | every chain | bank 4 of 4, top 28 of 28, on placed netlists | `make check-scan`, cdc2147 (placed databases, not final) |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
 | Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, figures equal to the record | `signoff run signoff/ere_bank.toml`, b5d43f0, and again on the rebuild at f8cf6b0 |
@@ -81,17 +83,17 @@ synthesis and the bank count* gives the figures.
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +102.3 ps | `make place-top`, db9c921 |
 | Top setup and hold after global route, SS and FF | not negative | +6.7 ps, +6.1 ps, no overflow | `make final-top`, global route, f8cf6b0 |
 | Top detailed route | routed, no violation | 0 violations after seven passes, and 0 after the ECO round's reroute | same |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL, 22 passed, 8 failed (see Status) | `signoff run signoff/ere.toml`, f8cf6b0 |
-| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | setup +3.2 ps; hold -49.9 ps (`eg_rst_n` in `shift`; `func` met) | same |
-| Top static IR drop, its 2% share of 3% | at most 2% | VDD 2.27%, VSS 2.77% | same; open in `signoff/pending` |
+| Top sign-off, whole run | SIGNOFF PASS | first run FAIL, 22 passed and 8 failed; second run FAIL (see Status) | `signoff run signoff/ere.toml`, f8cf6b0, then d64650f |
+| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | first run: setup +3.2 ps, hold -49.9 ps (`eg_rst_n` in `shift`); second run: hold -12.9 ps (`scan_in[2]` in `shift`), `func` met in both | same |
+| Top static IR drop, its 2% share of 3% | at most 2% | VDD 2.27%, VSS 2.92% (2.77% in the first run) | same; open in `signoff/pending` |
 | Top DRC and LVS | no class of error beyond a stock block's | DRC fails M7.W.2 (436 markers in the sampled windows); LVS pass (traced) | same; DRC open in `signoff/pending` |
 | Top power, workload at TT | none | 249.1 mW, each bank at its own run's 39.5 mW | same |
-| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +1 ps (func SS); hold -24 ps (func FF, input ports) | `make check-flat`, f8cf6b0; open in `signoff/pending` |
-| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.17% | `make check-cells-final`, f8cf6b0 |
-| Top floorplan and scan targets, final | every item | 53 items over both levels, none failed | `make check-floorplan-final`, f8cf6b0 |
+| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +7 ps (func SS); hold -2 ps (func FF, 4 endpoints), and one net without parasitics (-24 ps at input ports before the ECO round's margin) | `make check-flat`, d64650f; open in `signoff/pending` |
+| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.16% | `make check-cells-final`, d64650f |
+| Top floorplan and scan targets, final | every item | 53 items over both levels, none failed | `make check-floorplan-final`, d64650f |
 | Top outline | about 1.6:1, channels at most 12 um | 475.2 x 287.3 um (1.65), 11.52 um | `make place-top`, db9c921 |
 | Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels, db9c921 |
-| Top scan shift on the final netlist | every chain shifts | not run on the final netlist yet | |
+| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan`, d64650f |
 
 The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
