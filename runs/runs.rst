@@ -42,4 +42,5 @@ ere         global route     f8cf6b0     +6.7      0         +6.1    0         n
 ere         detailed route   f8cf6b0     +12.3     0         -2.0    0         0      475.2 x 287.3    top_route
 ere_bank    sign-off         f8cf6b0     +20.4     0         +5.9    0         0      150.3 x 114.5    bank_gds
 ere         sign-off         f8cf6b0     +3.2      0         -49.9   0         436    475.2 x 287.3    top_route
+ere         sign-off         f8cf6b0     +8.6      0         -14.2   0         449    475.2 x 287.3    top_route
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -2,19 +2,19 @@ name,figure,value
 ere,bench_bank_updates_per_cycle,0.5
 ere,bench_hot_row_updates_per_cycle,0.3333
 ere,bench_ingress_updates_per_cycle,2
-ere,cell_area_um2,4218.99
+ere,cell_area_um2,4278.44
 ere,core_area_um2,136515
 ere,die_area_um2,136515
 ere,excepted_endpoints,260
 ere,exceptions,14
-ere,hold_slack_ns,-0.049886
+ere,hold_slack_ns,-0.014187
 ere,max_delays_ns,1.25
 ere,period_ns,1.25
-ere,power_mw,249.087
-ere,setup_slack_ns,0.003198
+ere,power_mw,249.354
+ere,setup_slack_ns,0.008624
 ere,synth_cells,17744
 ere,timed_endpoints,24463
-ere,wire_length_um,520214
+ere,wire_length_um,525319
 ere_bank,bench_bank_updates_per_cycle,0.5
 ere_bank,bench_hot_row_updates_per_cycle,0.3333
 ere_bank,bench_ingress_updates_per_cycle,2

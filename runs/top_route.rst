@@ -179,7 +179,12 @@ slew at SS                  15 pins, 369 ps         18 pins, 347 ps
 IR drop, VDD and VSS        2.27%, 2.77%            2.27%, 2.92%
 flat hold, worst            -24 ps (func FF)        -2 ps (func FF)
 parasitics, LVS, routing    pass                    fail, one open net
+setup at SS                 +3.2 ps                 +8.6 ps
+drc, M7.W.2 (sampled)       436 markers             449 markers
 ==========================  ======================  ======================
+
+The second run gave SIGNOFF FAIL with 21 checks passed, and its figures
+are recorded in ``runs/signoff.csv``.
 
 The new clock net (``eco_far_clock_0_net``) was created before
 ``global_route -start_incremental``, so the router never saw it and left

@@ -43,7 +43,7 @@ unrouted (fixed in the flow since, not rerun), and still fails slack
 (scan_in[2] -12.9 ps in `shift`, fixed in the flow since, not rerun),
 electrical (18 long nets on small placement buffers), gatesim (the bank
 RTL's assertions judge the state before the first reset), IR drop (VDD
-2.27%, VSS 2.92% against 2%) and, in the first run, drc (M7.W.2 at the
+2.27%, VSS 2.92% against 2%) and drc (M7.W.2 at the
 landings of the stacks from the banks' M6 pins). The grid faults need the
 top rerun from its grid stage. Every open item is in `signoff/pending`
 with its figure and cause, and the run record *Top clock tree and routing*
@@ -84,9 +84,9 @@ synthesis and the bank count* gives the figures.
 | Top setup and hold after global route, SS and FF | not negative | +6.7 ps, +6.1 ps, no overflow | `make final-top`, global route, f8cf6b0 |
 | Top detailed route | routed, no violation | 0 violations after seven passes, and 0 after the ECO round's reroute | same |
 | Top sign-off, whole run | SIGNOFF PASS | first run FAIL, 22 passed and 8 failed; second run FAIL (see Status) | `signoff run signoff/ere.toml`, f8cf6b0, then d64650f |
-| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | first run: setup +3.2 ps, hold -49.9 ps (`eg_rst_n` in `shift`); second run: hold -12.9 ps (`scan_in[2]` in `shift`), `func` met in both | same |
+| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | first run: setup +3.2 ps, hold -49.9 ps (`eg_rst_n` in `shift`); second run: setup +8.6 ps, hold -14.2 ps (`scan_in[2]` in `shift` at FF), `func` met in both | same |
 | Top static IR drop, its 2% share of 3% | at most 2% | VDD 2.27%, VSS 2.92% (2.77% in the first run) | same; open in `signoff/pending` |
-| Top DRC and LVS | no class of error beyond a stock block's | DRC fails M7.W.2 (436 markers in the sampled windows); LVS pass (traced) | same; DRC open in `signoff/pending` |
+| Top DRC and LVS | no class of error beyond a stock block's | DRC fails M7.W.2 (436 and 449 markers in the sampled windows); LVS passed in the first run (traced) and failed in the second on one unrouted net | same; DRC open in `signoff/pending` |
 | Top power, workload at TT | none | 249.1 mW, each bank at its own run's 39.5 mW | same |
 | Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +7 ps (func SS); hold -2 ps (func FF, 4 endpoints), and one net without parasitics (-24 ps at input ports before the ECO round's margin) | `make check-flat`, d64650f; open in `signoff/pending` |
 | Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.16% | `make check-cells-final`, d64650f |
