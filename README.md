@@ -35,20 +35,23 @@ The top `ere` is routed (0 violations after seven detailed-route passes,
 once its rail stacks were limited to two columns of cuts), has its GDS, and
 has had two whole `signoff run`s. The first (commit f8cf6b0) failed eight
 checks. Its two configuration faults are fixed, and the ECO stage of commit
-d64650f repaired the reset ports' shift hold, the input hold that flat
-timing missed and the six far registers' clock slew. The second run, on
-that ECO round, passes structure, crossings and clocks but fails
+d64650f repaired the reset ports' shift hold and the input hold that flat
+timing missed, and gave six registers far from their clock leaf a buffer
+of their own. The second run, on
+that ECO round, passes structure and crossings but fails
 parasitics, LVS and routing on one net that the new ECO step left
 unrouted (fixed in the flow since, not rerun), and still fails slack
-(scan_in[2] -12.9 ps in `shift`, fixed in the flow since, not rerun),
+(scan_in[2] -14.2 ps in `shift` at FF, fixed in the flow since, not rerun),
 electrical (18 long nets on small placement buffers), gatesim (the bank
 RTL's assertions judge the state before the first reset), IR drop (VDD
 2.27%, VSS 2.92% against 2%) and drc (M7.W.2 at the
 landings of the stacks from the banks' M6 pins). The grid faults need the
 top rerun from its grid stage. Every open item is in `signoff/pending`
 with its figure and cause, and the run record *Top clock tree and routing*
-gives the details. The layout in `build/` and these figures come from the
-flow of commit d64650f; the ECO fixes committed after it have not run.
+gives the details. These figures come from the layout that the flow of
+commit d64650f built; the ECO fixes committed after it have not run
+through sign-off. The clock check passed only because the new buffer's
+net had no wire.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (48,055 now, with the twelve-entry FIFO that six banks need for the ingress
