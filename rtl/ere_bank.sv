@@ -541,12 +541,33 @@ module ere_bank
     end
   end
 
+  // Checks, in simulation only. They start after a reset of two cycles or
+  // more and stop from a scan shift to the next reset, because a gate-level
+  // run starts from random registers and a shift fills the top's registers
+  // with chain data. The bank's units take the same flag.
+`ifndef SYNTHESIS
+  // Both flags start low in every simulation, random starts included
+  /* verilator lint_off PROCASSINIT */
+  logic reset_held = 1'b0;
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (bank_reset_n) begin
+    reset_held <= !bank_reset_n;
+    if (scan_en) begin
+      checks_on <= 1'b0;
+    end else if (!bank_reset_n & reset_held) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_reset_n & checks_on) begin
       write_slot: assert (!(a2_write & (recovery_write | init_write | issue_read)));
       recovery_slot: assert (!(recovery_write & (init_write | issue_read)));
     end
   end
+`endif
 
   // SRAMs and lanes
   logic [WORD_BITS-1:0] lane_inject_mask;

@@ -79,11 +79,14 @@ module ere_bank_evict
 
   assign drained = (count == 3'd0) & !out_valid;
 
+  // Checks, in simulation only, while the bank enables them
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & ere_bank.checks_on) begin
       evict_overflow: assert (!(push & !pop & (count == 3'(EVICT_DEPTH))));
       evict_empty_grant: assert (!(grant & (count == 3'd0)));
     end
   end
+`endif
 
 endmodule

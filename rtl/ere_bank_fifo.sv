@@ -127,12 +127,15 @@ module ere_bank_fifo
 
   assign empty = (used == '0);
 
+  // Checks, in simulation only, while the bank enables them
+`ifndef SYNTHESIS
   // Credits keep the top from writing a full FIFO
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & ere_bank.checks_on) begin
       fifo_overflow: assert (32'(used) + 32'(written) <= 32'(FIFO_DEPTH));
       rewind_alone: assert (!(rewind & free));
     end
   end
+`endif
 
 endmodule

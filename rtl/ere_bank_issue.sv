@@ -182,10 +182,13 @@ module ere_bank_issue
     end
   end
 
+  // Checks, in simulation only, while the bank enables them
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & ere_bank.checks_on) begin
       read_collision: assert (!(recovery_read & (issue_sweep | issue_update)));
     end
   end
+`endif
 
 endmodule
