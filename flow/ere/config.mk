@@ -35,6 +35,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LI
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+# Source locations are dropped before mapping, since they steered ABC: a
+# shifted line or a checkout in another folder gave other cells
+export SYNTH_REPEATABLE_BUILD = 1
 export SYNTH_SCRIPT = $(ERE_ROOT)/flow/synth/synth.tcl
 export SYNTH_CANONICALIZE_TCL = $(ERE_ROOT)/flow/synth/canonicalize.tcl
 # dfflibmap reads one Liberty file, so flops come from the first flavour's
