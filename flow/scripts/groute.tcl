@@ -22,7 +22,10 @@ proc reroute_moved {} {
   estimate_parasitics -global_routing
 }
 
-repair_design
+# Slew is held 20% under its limit here. The long spine nets read up to 9%
+# more on their extracted wires than on these estimates, and the top's
+# sign-off found 18 of them over (347 ps at most 320).
+repair_design -slew_margin 20
 reroute_moved
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 reroute_moved
