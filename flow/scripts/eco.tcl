@@ -281,6 +281,45 @@ foreach net [$block getNets] {
 repair_design -max_wire_length 10000
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Registers behind a hardened block's outputs. With the 8 ps margin, flat
+# timing of both levels' netlists missed hold by 2 ps at four of them (func
+# FF), where the block's timing views read it as met. Their hold is raised
+# to 14 ps with a buffer at the register's input, a few rounds at most.
+if {$hardened} {
+  set block_hold_margin 14
+  set block_masters {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && $master ne "fakeram7_256x34" && $master ni $block_masters} {
+      lappend block_masters $master
+    }
+  }
+  set block_outputs {}
+  foreach master $block_masters {
+    lappend block_outputs {*}[get_pins -of_objects [get_cells -filter "ref_name == $master"] -filter "direction == output"]
+  }
+  puts "eco: [llength $block_outputs] outputs of hardened blocks"
+  for {set round 0} {$round < 4} {incr round} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -through $block_outputs \
+        -slack_max $block_hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if {$pin ni $endpoints} {
+        lappend endpoints $pin
+      }
+    }
+    puts "eco: round $round, [llength $endpoints] registers behind block outputs under $block_hold_margin ps of hold"
+    if {[llength $endpoints] == 0} break
+    set index 0
+    foreach pin $endpoints {
+      set name eco_block_hold_${round}_$index
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_FLAVOUR) -load_pins [get_pins $pin] \
+        -buffer_name $name -net_name ${name}_net
+      incr index
+    }
+  }
+}
 detailed_placement
 
 # The router redoes only the nets of new, resized or moved cells
