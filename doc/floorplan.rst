@@ -19,14 +19,16 @@ Stage  Database       Work
 3      3_pdn          power grid
 4      4_place        global placement, scan stitching, repair, legalization
 5      5_cts          clock tree, SRAM clock pins on leaf twins, setup and hold repair
-6      6_groute       global route, repair against its parasitics
+6      6_groute       global route, repair against its parasitics (slew 20% under
+                      its limit, since extraction reads long nets higher)
 7      7_droute       fill and decap, then detailed route
 8      8_eco          chain input buffers, shift hold of the reset ports, early
                       input hold at a level with hardened blocks, port
                       registers moved nearer the mean clock arrival, far
                       registers on a leaf buffer of their own, slew, setup
-                      and hold repair on extracted parasitics, then every
-                      signal net routed again
+                      and hold repair on extracted parasitics, hold to 14 ps
+                      behind a hardened block's outputs, then every signal
+                      net routed again
 9      final          hand-off DEF, netlist and SPEF, then the GDS from KLayout
 =====  =============  ===========================================================
 
@@ -275,23 +277,37 @@ are two tracks apart and in bus order.
 Power grid
 ~~~~~~~~~~
 
-=======  ==========  ================  =====================================
+=======  ==========  ================  ==========================================
 Layer    Width       Pitch a net       Use
-=======  ==========  ================  =====================================
+=======  ==========  ================  ==========================================
 M1, M2   0.018 um    0.54 um           rails in the spine
-M8       1.6 um      10.8 um           over the banks only
-M9       1.6 um      12.5 um           over the whole die, supply pins
-=======  ==========  ================  =====================================
+M7       0.544 um    6.25 um, paired   over the banks, between the M9 straps
+M8       1.5 um      5.4 um            over the banks, two straps in each gap
+M9       2.0 um      12.5 um           over the whole die, supply pins
+=======  ==========  ================  ==========================================
 
-The rails reach M9 through via stacks. An M8 strap over a rail would stand in
-the way of those stacks, so M8 lies only over the banks, where it sits in the
-gaps between the banks' M6 strap pairs, mirrored for the north row. Each
-bank's M6 supply pins reach M9 through stacks at every crossing. The via
-arrays from M6 up use a cut pitch of 0.114 um, since pdngen's own spacing
-breaks the deck's rules on V6 and V8.
+The rails reach M9 through via stacks of two cut columns, which leave M3
+open beside them. The spine has no M8, because an M8 strap over the rails
+stands in the way of the other rail's stacks, and its own stacks' via
+arrays would overlap the strap's. Over the banks the M8 straps sit in the
+gaps between the banks' M6 supply pin pairs (a VSS and a VDD pin 0.288 um
+high, every 5.4 um), one of each rail in every gap, so that no M8 strap
+stands in the way of a stack from an M6 pin, mirrored for the north row.
+
+The bank's M6 pins are thin, so current along them drops about 1.3 mV a
+micron for each milliamp. Each pin therefore gets a way up every few
+microns. Stacks to M9 stand at every crossing with an M9 strap of the same
+rail, with six columns of cuts, since a wider M7 landing breaks the deck's
+640 nm limit on M7 width (M7.W.2). Two M7 straps of each rail lie between
+the M9 straps and take the pins up through M7 to M8. Along any pin, the next
+way up of the same rail is then at most 4.5 um away. Global route used
+1.7% of M7's capacity at the top, so the straps cost its signals little.
+The via arrays from M6 up use a cut pitch of 0.114 um, since pdngen's own
+spacing breaks the deck's rules on V6 and V8.
 
 The top is fed from bumps, one for each rail every 50 um. An M9 strap of
 each rail lies every 12.5 um, so every fourth strap of a rail carries a bump.
+The run record *Top power grid* gives the drop of each step of this design.
 
 Scan
 ~~~~

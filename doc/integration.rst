@@ -21,8 +21,8 @@ the block, on its horizontal midline, 40% of the width from the west edge. It
 is blocked for placement and for routing on M1 to M7, so the monitor may use
 those layers there. M8 and M9 straps of the block pass over it.
 
-Signals route up to M7. M8 and M9 carry the block's power grid, and the die's
-grid should meet it on M9, with bumps on each rail every 50 um. The static
+Signals route up to M7. M8 and M9 carry the block's power grid, with supply
+straps on M7 over the banks as well, and the die's grid should meet it on M9, with bumps on each rail every 50 um. The static
 drop allowance is 2% a rail inside the top level and 1% inside each bank,
 with each SRAM counted at 1.2 mW.
 

@@ -472,7 +472,8 @@ Top pins: ingress on the west edge within the spine's height, egress on the
 east edge within it, APB, scan, clocks and resets on the south edge. The bank
 routes on M1 to M6, with M5 and M6 straps, M5 straps across the SRAMs' M4
 supply pins and supply pins on M6. The top routes signals to M7 and builds its
-grid on M8 and M9, with via stacks to the banks' M6 pins. The static drop
+grid on M8 and M9, with via stacks to the banks' M6 pins and M7 straps over
+the banks, where the top has almost no M7 wiring. The static drop
 limit of 3% a rail is shared as 1% in the bank and 2% at the top, since their
 drops add. The top is fed at bump sites, each rail every 50 um, and each SRAM
 counts 1.2 mW.

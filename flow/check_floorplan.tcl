@@ -429,7 +429,8 @@ proc check_top {db_file} {
   }
   verdict [expr {[llength $wrong] == 0}] "ere: ingress pins west, egress east, APB, scan, clocks and resets south [lrange $wrong 0 5]"
 
-  check_layers ere M7 {M1 M2 M8 M9}
+  # M7 carries supply straps over the banks only, beside the M8 and M9 grid
+  check_layers ere M7 {M1 M2 M7 M8 M9}
   check_scan ere 4 {0 core_clk 1 core_clk 2 core_clk 3 apb_clk}
 }
 
