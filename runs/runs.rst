@@ -43,4 +43,11 @@ ere         detailed route   f8cf6b0     +12.3     0         -2.0    0         0
 ere_bank    sign-off         f8cf6b0     +20.4     0         +5.9    0         0      150.3 x 114.5    bank_gds
 ere         sign-off         f8cf6b0     +3.2      0         -49.9   0         436    475.2 x 287.3    top_route
 ere         sign-off         f8cf6b0     +8.6      0         -14.2   0         449    475.2 x 287.3    top_route
+ere_bank    clock tree       9137651     +23.0     0         +6.3    n/a       n/a    150.3 x 114.5    bank_gds
+ere_bank    global route     9137651     +5.5      0         +7.7    0         n/a    150.3 x 114.5    bank_gds
+ere_bank    sign-off         9137651     +10.6     0         +6.3    0         0      150.3 x 114.5    bank_gds
+ere         clock tree (6)   cb9b57b     +20.2     0         +3.1    n/a       n/a    475.2 x 287.3    top_grid
+ere         global route     cb9b57b     +5.4      0         +7.2    0         n/a    475.2 x 287.3    top_grid
+ere         detailed route   cb9b57b     n/a       n/a       n/a     0         0      475.2 x 287.3    top_grid
+ere         sign-off         cb9b57b     -26.6     -47.6     +1.6    0         0      475.2 x 287.3    top_grid
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -2,31 +2,31 @@ name,figure,value
 ere,bench_bank_updates_per_cycle,0.5
 ere,bench_hot_row_updates_per_cycle,0.3333
 ere,bench_ingress_updates_per_cycle,2
-ere,cell_area_um2,4278.44
+ere,cell_area_um2,4283.28
 ere,core_area_um2,136515
 ere,die_area_um2,136515
 ere,excepted_endpoints,260
 ere,exceptions,14
-ere,hold_slack_ns,-0.014187
+ere,hold_slack_ns,0.001614
 ere,max_delays_ns,1.25
 ere,period_ns,1.25
-ere,power_mw,249.354
-ere,setup_slack_ns,0.008624
+ere,power_mw,250.129
+ere,setup_slack_ns,-0.02659
 ere,synth_cells,17744
 ere,timed_endpoints,24463
-ere,wire_length_um,525319
+ere,wire_length_um,529714
 ere_bank,bench_bank_updates_per_cycle,0.5
 ere_bank,bench_hot_row_updates_per_cycle,0.3333
 ere_bank,bench_ingress_updates_per_cycle,2
-ere_bank,cell_area_um2,7416.88
+ere_bank,cell_area_um2,7393.96
 ere_bank,core_area_um2,17048.1
 ere_bank,die_area_um2,17210.5
 ere_bank,excepted_endpoints,4
 ere_bank,exceptions,4
-ere_bank,hold_slack_ns,0.005919
+ere_bank,hold_slack_ns,0.00632
 ere_bank,period_ns,1.25
-ere_bank,power_mw,39.5225
-ere_bank,setup_slack_ns,0.020428
-ere_bank,synth_cells,48055
+ere_bank,power_mw,39.6184
+ere_bank,setup_slack_ns,0.010556
+ere_bank,synth_cells,47703
 ere_bank,timed_endpoints,29722
-ere_bank,wire_length_um,283544
+ere_bank,wire_length_um,281370

@@ -25,36 +25,39 @@ RTL, the reference model, the testbench and both protocol models are
 complete, and coverage runs in CI.
 
 The bank `ere_bank` is routed, has its GDS and views, and gives
-**SIGNOFF PASS** in a whole `signoff run` (28 checks passed, its figures
-equal to those in `runs/signoff.csv`). Its own checks on the final database
-pass too (scan shift, approved list and SLVT, floorplan). The bank was
-rebuilt from its floorplan at commit f8cf6b0 and came out with the same
-figures as the first signed-off build.
+**SIGNOFF PASS** in a whole `signoff run` (28 checks passed). It was rebuilt
+from its synthesis with the flow of commit 9137651: its netlist changed once
+(47,703 cells against 48,055) when synthesis began to drop source
+locations, and global route now repairs slew 20% under its limit. Its own
+checks on the final database pass too (scan shift 4 of 4, approved list and
+SLVT 0.37%, floorplan and scan targets).
 
-The top `ere` is routed (0 violations after seven detailed-route passes,
-once its rail stacks were limited to two columns of cuts), has its GDS, and
-has had two whole `signoff run`s. The first (commit f8cf6b0) failed eight
-checks. Its two configuration faults are fixed, and the ECO stage of commit
-d64650f repaired the reset ports' shift hold and the input hold that flat
-timing missed, and gave six registers far from their clock leaf a buffer
-of their own. The second run, on
-that ECO round, passes structure and crossings but fails
-parasitics, LVS and routing on one net that the new ECO step left
-unrouted (fixed in the flow since, not rerun), and still fails slack
-(scan_in[2] -14.2 ps in `shift` at FF, fixed in the flow since, not rerun),
-electrical (18 long nets on small placement buffers), gatesim (the bank
-RTL's assertions judge the state before the first reset), IR drop (VDD
-2.27%, VSS 2.92% against 2%) and drc (M7.W.2 at the
-landings of the stacks from the banks' M6 pins). The grid faults need the
-top rerun from its grid stage. Every open item is in `signoff/pending`
-with its figure and cause, and the run record *Top clock tree and routing*
-gives the details. These figures come from the layout that the flow of
-commit d64650f built; the ECO fixes committed after it have not run
-through sign-off. The clock check passed only because the new buffer's
-net had no wire.
+The top `ere` has been rebuilt with the flow of commit cb9b57b against those
+bank views: a new grid (M7 and doubled M8 straps over the banks, 2 um M9,
+six-column stacks to the banks' M6 pins), the slew margin at global route,
+an ECO step that raises hold behind bank outputs to 14 ps, and the earlier
+fixes for the unrouted ECO clock net and the chain inputs' shift hold. Its
+detailed route and the ECO round's reroute both reached 0 violations.
+
+Its third whole `signoff run` (recorded in `runs/signoff.csv`) gave SIGNOFF
+FAIL with 21 checks passed. Gatesim, parasitics, LVS, routing, drc (now
+that the stacks to the banks' M6 pins are six cuts wide), hold in every
+mode and corner (+1.6 ps) and the VDD drop pass, all of which the second
+run failed. Still open, each in `signoff/pending` with its figure and
+cause: setup at SS, -26.6 ps on two endpoints, behind hold buffers that the
+ECO round put on a shared driver; slew at five pins, the worst a port
+buffer placed 170 um from its pin; port register skew, 0.4 ps over; and
+the VSS drop, 2.21% at the west end of the spine against 2%. Three more
+checks failed only on pending rows that this run made obsolete (removed
+since), and the level check on the bank's report, which predated a lint
+comment in the bank's RTL; the bank has since passed again on that RTL
+(SIGNOFF PASS, 28 checks). The run records *Top power grid* and *Top clock
+tree and routing* give the details. The gate-level runs pass since the
+bank's checks wait for a reset of two cycles and stop from a scan shift to
+the next reset.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
-(48,055 now, with the twelve-entry FIFO that six banks need for the ingress
+(47,703 now, with the twelve-entry FIFO that six banks need for the ingress
 rate) against the plan's 25,000, so six banks (about 310,000 cells and 54
 SRAMs in all) lie nearest the planned 218,000. The run record *First
 synthesis and the bank count* gives the figures.
@@ -73,30 +76,30 @@ synthesis and the bank count* gives the figures.
 | Accumulate loop | at most 3 cycles | 3 (3 registers) | same |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, figures equal to the record | `signoff run signoff/ere_bank.toml`, b5d43f0, and again on the rebuild at f8cf6b0 |
-| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +20.4 ps, +5.9 ps | same |
-| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 33.1 ps | same |
-| Bank static IR drop, its 1% share of 3% | at most 1% | 0.29% | same |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/ere_bank.toml`, rebuild with the flow of 9137651 |
+| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +10.6 ps, +6.3 ps | same |
+| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 32.9 ps | same |
+| Bank static IR drop, its 1% share of 3% | at most 1% | 0.41% | same |
 | Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
-| Bank power, workload at TT | none | 39.5 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
-| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, b5d43f0 and f8cf6b0 |
-| Bank utilization at the final database | 54% | 54.7% | `check_floorplan.tcl` on the final database, b5d43f0 |
-| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, b5d43f0 |
-| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.38% | `check_cells.py` on the final database, b5d43f0 |
+| Bank power, workload at TT | none | 39.6 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
+| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, flow of 9137651 |
+| Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database, flow of 9137651 |
+| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, flow of 9137651 |
+| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database, flow of 9137651 |
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +102.3 ps | `make place-top`, db9c921 |
-| Top setup and hold after global route, SS and FF | not negative | +6.7 ps, +6.1 ps, no overflow | `make final-top`, global route, f8cf6b0 |
-| Top detailed route | routed, no violation | 0 violations after seven passes, and 0 after the ECO round's reroute | same |
-| Top sign-off, whole run | SIGNOFF PASS | first run FAIL, 22 passed and 8 failed; second run FAIL (see Status) | `signoff run signoff/ere.toml`, f8cf6b0, then d64650f |
-| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | first run: setup +3.2 ps, hold -49.9 ps (`eg_rst_n` in `shift`); second run: setup +8.6 ps, hold -14.2 ps (`scan_in[2]` in `shift` at FF), `func` met in both | same |
-| Top static IR drop, its 2% share of 3% | at most 2% | VDD 2.27%, VSS 2.92% (2.77% in the first run) | same; open in `signoff/pending` |
-| Top DRC and LVS | no class of error beyond a stock block's | DRC fails M7.W.2 (436 and 449 markers in the sampled windows); LVS passed in the first run (traced) and failed in the second on one unrouted net | same; DRC open in `signoff/pending` |
-| Top power, workload at TT | none | 249.1 mW, each bank at its own run's 39.5 mW | same |
-| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +7 ps (func SS); hold -2 ps (func FF, 4 endpoints), and one net without parasitics (-24 ps at input ports before the ECO round's margin) | `make check-flat`, d64650f; open in `signoff/pending` |
-| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.16% | `make check-cells-final`, d64650f |
-| Top floorplan and scan targets, final | every item | 53 items over both levels, none failed | `make check-floorplan-final`, d64650f |
+| Top setup and hold after global route, SS and FF | not negative | +5.4 ps, +7.2 ps, no overflow | `make final-top`, global route, flow of cb9b57b |
+| Top detailed route | routed, no violation | 0 violations, and 0 after the ECO round's reroute | same |
+| Top sign-off, whole run | SIGNOFF PASS | third run FAIL: 21 passed; setup, slew, port skew and VSS drop miss (see Status), and four checks failed only on pending rows that the run made obsolete or on the bank's report predating a lint comment | `signoff run signoff/ere.toml --record`, flow of cb9b57b |
+| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | setup -26.6 ps (func SS, 2 endpoints), hold +1.6 ps | same; setup open in `signoff/pending` |
+| Top static IR drop, its 2% share of 3% | at most 2% | VDD under 2% (passed), VSS 2.21% | same; VSS open in `signoff/pending` |
+| Top DRC and LVS | no class of error beyond a stock block's | pass (no judged marker in 279 sampled windows) and pass (traced, since the kit has no LVS deck) | same |
+| Top power, workload at TT | none | 250.1 mW, each bank at its own run's 39.6 mW | same |
+| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup -27 ps (func SS, 6 endpoints, the path of the top's setup miss); hold +1 ps (func FF) | `make check-flat`, flow of cb9b57b; open in `signoff/pending` |
+| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.21% | `check_cells.py` on the final database, flow of cb9b57b |
+| Floorplan and scan targets, final | every item | bank 28 and top 25 items, none failed | `check_floorplan.tcl` on both final databases, flows of 9137651 and cb9b57b |
 | Top outline | about 1.6:1, channels at most 12 um | 475.2 x 287.3 um (1.65), 11.52 um | `make place-top`, db9c921 |
 | Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels, db9c921 |
-| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan`, d64650f |
+| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan`, flows of 9137651 and cb9b57b |
 
 The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
@@ -112,7 +115,8 @@ are clocked about 230 ps ahead of the flops; with the bank widened for the
 them; a reset held low for exactly the two cycles that the interface asks,
 whose first edge falls in the synchronizer's resolution time, gives the
 logic only one clean reset edge, which three cycles would cover; the ECO round reroutes every signal net, since a partial reroute failed,
-which costs a full detailed route; the top's unit tests that ran against a behavioural stand-in of the
+which costs a full detailed route; the bank's simulation checks read a flag of the bank module by an upward
+name reference, which every simulator used here accepts; the top's unit tests that ran against a behavioural stand-in of the
 bank are not kept, because the project carries no stand-in.
 
 ## Building and testing
