@@ -21,11 +21,30 @@ signoff-bank: $(BANK_PNR)/final.odb
 signoff-top: $(TOP_PNR)/final.odb abstract-bank $(TOP_PNR)/bumps.toml
 	signoff run signoff/ere.toml -j $(SIGNOFF_RUN_JOBS)
 
-# Every step runs however the ones before it end, and the target fails at
-# the end if any of them failed
-SIGNOFF_STEPS := signoff-bank signoff-top check-cells-final check-floorplan-final check-scan check-latency check-flat
-signoff: final-bank abstract-bank final-top $(TOP_PNR)/bumps.toml
+# Steps of make signoff. Each waits for the levels that it reads, runs in a
+# make of its own that takes the finished databases and views as they stand
+# (-o), so that no two makes rewrite a stage's content stamp at once, and
+# records its exit status instead of stopping the rest. Under make -j2 the
+# bank's sign-off runs while the top is laid out.
+STEP_DIR := build/signoff-steps
+STEP_OLD := $(addprefix -o ,$(BANK_PNR)/final.odb $(TOP_PNR)/final.odb $(TOP_PNR)/bumps.toml $(BANK_VIEW_FILES))
+BANK_STEPS := signoff-bank
+TOP_STEPS := signoff-top check-cells-final check-floorplan-final check-scan check-flat
+SIGNOFF_STEPS := $(BANK_STEPS) check-latency $(TOP_STEPS)
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+$(addprefix step-,$(BANK_STEPS)): final-bank
+$(addprefix step-,$(TOP_STEPS)): final-bank abstract-bank final-top $(TOP_PNR)/bumps.toml
+$(addprefix step-,$(SIGNOFF_STEPS)): step-%:
+	@mkdir -p $(STEP_DIR)
+	@echo "== $* started $$(date -u +%H:%M), log $(STEP_DIR)/$*.log"
+	@status=0; $(MAKE) --no-print-directory $(STEP_OLD) $* > $(STEP_DIR)/$*.log 2>&1 || status=$$?; \
+	  echo $$status > $(STEP_DIR)/$*.status; \
+	  echo "== $* ended $$(date -u +%H:%M), status $$status"; \
+	  if [ $$status -ne 0 ]; then tail -5 $(STEP_DIR)/$*.log; fi
+
+signoff: $(addprefix step-,$(SIGNOFF_STEPS))
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  test "$$(cat $(STEP_DIR)/$$step.status)" = 0 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
