@@ -17,7 +17,9 @@ Stage  Database       Work
 1      1_floorplan    outline from the measured cell area, macros, pins, rows, taps
 2      2_scan         flops swapped to their scan twins, clock gates on ``scan_en``
 3      3_pdn          power grid
-4      4_place        global placement, scan stitching, repair, legalization
+4      4_place        global placement, port buffers more than 50 um from their
+                      pins moved back to them, scan stitching, repair,
+                      legalization
 5      5_cts          clock tree, SRAM clock pins on leaf twins, setup and hold repair
 6      6_groute       global route, repair against its parasitics (slew 20% under
                       its limit, since extraction reads long nets higher)
@@ -27,8 +29,8 @@ Stage  Database       Work
                       registers moved nearer the mean clock arrival, far
                       registers on a leaf buffer of their own, slew, setup
                       and hold repair on extracted parasitics, hold to 14 ps
-                      behind a hardened block's outputs, then every signal
-                      net routed again
+                      behind a hardened block's outputs, setup and hold
+                      repair once more, then every signal net routed again
 9      final          hand-off DEF, netlist and SPEF, then the GDS from KLayout
 =====  =============  ===========================================================
 
@@ -179,7 +181,9 @@ overshoots by about 75 ps at SS, more than the 62.5 ps that a port register
 may stand from the port registers' mean. The ECO round therefore moves every
 port register that lies more than 50 ps from that mean up its own branch,
 through buffers alone, to the net whose arrival lies nearest the mean, and
-removes the tree buffers that are left with no load.
+removes the tree buffers that are left with no load. The port registers are
+counted as sign-off counts them, one a port: the register at the far end of
+the port's worst path.
 
 Scan
 ~~~~

@@ -120,46 +120,33 @@ if {$hardened} {
 # gate, which the tree builder pads with delay buffers to meet the gated
 # branches, and it landed 73 ps late. Such a register is moved up its own
 # branch, through buffers alone, to the net whose arrival lies nearest the
-# mean.
+# mean. Sign-off counts one register a port, the far end of the port's worst
+# path. Every register that a port reaches gave a set twice as large at the
+# top (1,085 against 619) with its mean 66 ps later, and a register 63 ps
+# from sign-off's mean passed here.
 proc port_registers {block} {
   set registers [dict create]
-  set seen [dict create]
-  set front {}
   foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     # Clocks, the scan ports that the functional mode holds, and the APB
     # ports, whose registers have a clock of their own
-    if {[$bterm getName] in {core_clk apb_clk} || [regexp {^(scan|apb)_} [$bterm getName]]} continue
-    lappend front [list [$bterm getIoType] $net]
-  }
-  while {[llength $front] > 0} {
-    set next {}
-    foreach entry $front {
-      lassign $entry direction net
-      if {[dict exists $seen $direction/[$net getName]]} continue
-      dict set seen $direction/[$net getName] 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        set input [$iterm isInputSignal]
-        if {($direction eq "INPUT") != $input} continue
-        if {[string match ICG* [$master getName]]} continue
-        if {[$master isSequential]} {
-          dict set registers [$inst getName] $inst
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set other_net [$other getNet]
-          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND CLOCK}} continue
-          if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction ne "INPUT" && [$other isInputSignal])} {
-            lappend next [list $direction $other_net]
-          }
-        }
-      }
+    if {$name in {core_clk apb_clk} || [regexp {^(scan|apb)_} $name]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set paths [find_timing_paths -from [get_ports $name] -path_delay max]
+      set side endpoint
+    } else {
+      set paths [find_timing_paths -to [get_ports $name] -path_delay max]
+      set side startpoint
     }
-    set front $next
+    if {[llength $paths] == 0} continue
+    set pin [get_property [lindex $paths 0] $side]
+    if {![string match */* [get_full_name $pin]]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    dict set registers [$inst getName] $inst
   }
   return [dict values $registers]
 }
@@ -320,6 +307,16 @@ if {$hardened} {
     }
   }
 }
+
+# Setup once more after the hold buffers, which can slow a critical path
+# that shares their driver (sign-off of the top: -26.6 ps from
+# u_core_regs/addr_q[8] to u_ingress1/ready_q behind four hold buffers). The
+# hold buffers stay, and hold is repaired again without breaking setup.
+repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+report_setup "after the repairs"
+puts "hold, after the repairs:"
+report_worst_slack -min -digits 1
 detailed_placement
 
 # The router redoes only the nets of new, resized or moved cells

@@ -27,6 +27,33 @@ foreach bterm [$block getBTerms] {
 
 set placement_modes [expr {$place_routability ? {-timing_driven -routability_driven} : {-timing_driven}}]
 global_placement {*}$placement_modes -density $place_density
+
+# Port buffers back at their pins. The placer puts a port's buffer beside
+# the port's loads, so where those lie far from the pin the port's driver
+# takes the whole wire (sign-off of the top: apb_psel's buffer 170 um from
+# its pin, 411 ps of slew at its input). Such a buffer goes to its pin, and
+# repair_design then buffers the wire behind it. Within 50 um the port's
+# driver sees about a tenth of that wire's delay (the bank's buffers lie
+# within 39 um).
+set port_buffer_reach [dbu 50]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  set master [$buffer getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  lassign [$buffer getLocation] x y
+  if {!$found || abs($x - $pin_x) + abs($y - $pin_y) <= $port_buffer_reach} continue
+  set new_x [expr {max([$core xMin], min($pin_x, [$core xMax] - [$master getWidth]))}]
+  set new_y [expr {max([$core yMin], min($pin_y, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $new_x $new_y
+  puts [format "place: buffer of port %s moved %.1f um to its pin" [$bterm getName] \
+    [micron [expr {abs($x - $new_x) + abs($y - $new_y)}]]]
+}
 estimate_parasitics -placement
 report_setup "global placement"
 
