@@ -182,8 +182,9 @@ may stand from the port registers' mean. The ECO round therefore moves every
 port register that lies more than 50 ps from that mean up its own branch,
 through buffers alone, to the net whose arrival lies nearest the mean, and
 removes the tree buffers that are left with no load. The port registers are
-counted as sign-off counts them, one a port: the register at the far end of
-the port's worst path.
+those on the ports' timed paths in the functional mode, as sign-off counts
+them, so the top's reset ports, whose paths into the logic pass only the
+synchronizers' shift bypass, are left out.
 
 Scan
 ~~~~

@@ -62,6 +62,7 @@ foreach bterm [$block getBTerms] {
 # on the shift clock, so that flop's hold is timed there (sign-off of the
 # top: eg_rst_n -50 ps at SS in shift). It is repaired here against the mean
 # arrival of the flop's own clock, as for the chain inputs.
+set reset_ports {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
@@ -83,6 +84,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$flop eq ""} continue
   set name [$bterm getName]
+  lappend reset_ports $name
   set clock [get_property [lindex [get_property [get_pins [$flop getName]/CLK] clocks] 0] full_name]
   set port [get_ports $name]
   unset_path_exceptions -hold -from $port
@@ -120,39 +122,57 @@ if {$hardened} {
 # gate, which the tree builder pads with delay buffers to meet the gated
 # branches, and it landed 73 ps late. Such a register is moved up its own
 # branch, through buffers alone, to the net whose arrival lies nearest the
-# mean. Sign-off counts one register a port, the far end of the port's worst
-# path. Every register that a port reaches gave a set twice as large at the
-# top (1,085 against 619) with its mean 66 ps later, and a register 63 ps
-# from sign-off's mean passed here.
-proc port_registers {block} {
+# mean. The registers are those on the ports' timed paths, as sign-off
+# counts them. In the functional mode the reset ports reach the registers
+# only through the synchronizers' shift bypass, which case analysis turns
+# off, so they are left out. With them the top's set held 1,085 registers,
+# against sign-off's 619, and its mean lay 66 ps later.
+proc port_registers {block skipped} {
   set registers [dict create]
+  set seen [dict create]
+  set front {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $name in $skipped} continue
     # Clocks, the scan ports that the functional mode holds, and the APB
     # ports, whose registers have a clock of their own
     if {$name in {core_clk apb_clk} || [regexp {^(scan|apb)_} $name]} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-      set paths [find_timing_paths -from [get_ports $name] -path_delay max]
-      set side endpoint
-    } else {
-      set paths [find_timing_paths -to [get_ports $name] -path_delay max]
-      set side startpoint
+    lappend front [list [$bterm getIoType] $net]
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach entry $front {
+      lassign $entry direction net
+      if {[dict exists $seen $direction/[$net getName]]} continue
+      dict set seen $direction/[$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set input [$iterm isInputSignal]
+        if {($direction eq "INPUT") != $input} continue
+        if {[string match ICG* [$master getName]]} continue
+        if {[$master isSequential]} {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set other_net [$other getNet]
+          if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND CLOCK}} continue
+          if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction ne "INPUT" && [$other isInputSignal])} {
+            lappend next [list $direction $other_net]
+          }
+        }
+      }
     }
-    if {[llength $paths] == 0} continue
-    set pin [get_property [lindex $paths 0] $side]
-    if {![string match */* [get_full_name $pin]]} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-    dict set registers [$inst getName] $inst
+    set front $next
   }
   return [dict values $registers]
 }
 
 set arrivals {}
-foreach inst [port_registers $block] {
+foreach inst [port_registers $block $reset_ports] {
   set clock_pin [get_pins -quiet [$inst getName]/CLK]
   if {$clock_pin eq ""} continue
   lappend arrivals [list $inst [get_property $clock_pin arrival_max_rise]]
