@@ -15,11 +15,13 @@ check-floorplan-final: $(BANK_PNR)/final.odb $(TOP_PNR)/final.odb
 	CHECK_LEVEL=ere_bank CHECK_DB=$(BANK_PNR)/final.odb openroad -exit -no_init flow/check_floorplan.tcl
 	CHECK_LEVEL=ere CHECK_DB=$(TOP_PNR)/final.odb openroad -exit -no_init flow/check_floorplan.tcl
 
+# Each run writes its figures to runs/signoff.csv, so a commit of that file
+# records the run that its layout came from
 signoff-bank: $(BANK_PNR)/final.odb
-	signoff run signoff/ere_bank.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/ere_bank.toml -j $(SIGNOFF_RUN_JOBS) --record
 
 signoff-top: $(TOP_PNR)/final.odb abstract-bank $(TOP_PNR)/bumps.toml
-	signoff run signoff/ere.toml -j $(SIGNOFF_RUN_JOBS)
+	signoff run signoff/ere.toml -j $(SIGNOFF_RUN_JOBS) --record
 
 # Steps of make signoff. Each waits for the levels that it reads, runs in a
 # make of its own that takes the finished databases and views as they stand
