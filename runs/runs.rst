@@ -50,4 +50,12 @@ ere         clock tree (6)   cb9b57b     +20.2     0         +3.1    n/a       n
 ere         global route     cb9b57b     +5.4      0         +7.2    0         n/a    475.2 x 287.3    top_grid
 ere         detailed route   cb9b57b     n/a       n/a       n/a     0         0      475.2 x 287.3    top_grid
 ere         sign-off         cb9b57b     -26.6     -47.6     +1.6    0         0      475.2 x 287.3    top_grid
+ere_bank    clock tree       527dbf2     +23.0     0         +6.3    n/a       n/a    150.3 x 114.5    top_repairs
+ere_bank    global route     527dbf2     +5.5      0         +7.7    0         n/a    150.3 x 114.5    top_repairs
+ere_bank    detailed route   527dbf2     n/a       n/a       n/a     0         0      150.3 x 114.5    top_repairs
+ere_bank    sign-off         bfcf501     +7.4      0         +6.5    0         0      150.3 x 114.5    top_repairs
+ere         placement (6)    bfcf501     +120.3    0         n/a     n/a       n/a    475.2 x 287.3    top_repairs
+ere         clock tree (6)   bfcf501     +29.7     0         +3.9    n/a       n/a    475.2 x 287.3    top_repairs
+ere         global route     bfcf501     +11.3     0         +6.4    0         n/a    475.2 x 287.3    top_repairs
+ere         detailed route   bfcf501     +30.2     0         -5.8    0         0      475.2 x 287.3    top_repairs
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -25,36 +25,42 @@ RTL, the reference model, the testbench and both protocol models are
 complete, and coverage runs in CI.
 
 The bank `ere_bank` is routed, has its GDS and views, and gives
-**SIGNOFF PASS** in a whole `signoff run` (28 checks passed). It was rebuilt
-from its synthesis with the flow of commit 9137651: its netlist changed once
-(47,703 cells against 48,055) when synthesis began to drop source
-locations, and global route now repairs slew 20% under its limit. Its own
-checks on the final database pass too (scan shift 4 of 4, approved list and
-SLVT 0.37%, floorplan and scan targets).
+**SIGNOFF PASS** in a whole `signoff run` (28 checks passed). The current
+bank was built on this machine: its stages through detailed route in a clean
+`make -j2 signoff` of commit 527dbf2, whose clock tree and global route
+figures repeated the previous rebuild's exactly, then the ECO round, final
+database and views with the flow of commit bfcf501 (port registers counted
+one a port; setup repaired again after the hold buffers). Its figures: setup
++7.4 ps, hold +6.5 ps, port register skew 31.9 ps, static drop 0.41%,
+power 39.6 mW (run record *Top port buffers, port registers and setup after
+hold*).
 
-The top `ere` has been rebuilt with the flow of commit cb9b57b against those
-bank views: a new grid (M7 and doubled M8 straps over the banks, 2 um M9,
-six-column stacks to the banks' M6 pins), the slew margin at global route,
-an ECO step that raises hold behind bank outputs to 14 ps, and the earlier
-fixes for the unrouted ECO clock net and the chain inputs' shift hold. Its
-detailed route and the ECO round's reroute both reached 0 violations.
+The top `ere` was last signed with the flow of commit cb9b57b, against the
+previous bank build: a new grid (M7 and doubled M8 straps over the banks,
+2 um M9, six-column stacks to the banks' M6 pins), the slew margin at
+global route, an ECO step that raises hold behind bank outputs to 14 ps,
+and the earlier fixes for the unrouted ECO clock net and the chain inputs'
+shift hold. Its third whole `signoff run` (recorded in `runs/signoff.csv`)
+gave SIGNOFF FAIL with 21 checks passed. Gatesim, parasitics, LVS,
+routing, drc, hold in every mode and corner (+1.6 ps) and the VDD drop
+pass. Still open, each in `signoff/pending` with its figure and cause:
+setup at SS, -26.6 ps on two endpoints, behind hold buffers that the ECO
+round put on a shared driver; slew at five pins, the worst a port buffer
+placed 170 um from its pin; port register skew, 0.4 ps over, because the
+ECO round counted the registers that the reset ports reach through the
+synchronizers' shift bypass; and the VSS drop, 2.21% at the west end of
+the spine against 2%. The run records *Top power grid* and *Top clock tree
+and routing* give the details.
 
-Its third whole `signoff run` (recorded in `runs/signoff.csv`) gave SIGNOFF
-FAIL with 21 checks passed. Gatesim, parasitics, LVS, routing, drc (now
-that the stacks to the banks' M6 pins are six cuts wide), hold in every
-mode and corner (+1.6 ps) and the VDD drop pass, all of which the second
-run failed. Still open, each in `signoff/pending` with its figure and
-cause: setup at SS, -26.6 ps on two endpoints, behind hold buffers that the
-ECO round put on a shared driver; slew at five pins, the worst a port
-buffer placed 170 um from its pin; port register skew, 0.4 ps over; and
-the VSS drop, 2.21% at the west end of the spine against 2%. Three more
-checks failed only on pending rows that this run made obsolete (removed
-since), and the level check on the bank's report, which predated a lint
-comment in the bank's RTL; the bank has since passed again on that RTL
-(SIGNOFF PASS, 28 checks). The run records *Top power grid* and *Top clock
-tree and routing* give the details. The gate-level runs pass since the
-bank's checks wait for a reset of two cycles and stop from a scan shift to
-the next reset.
+The top is being rebuilt from its floorplan with the fixes of commit
+bfcf501 against the current bank: port buffers more than 50 um from their
+pins go back to them, and the ECO round repairs setup again after its hold
+buffers. So far it has placed (+120.3 ps at SS with ideal clocks), built its
+tree (+29.7 ps, hold +3.9 ps), global-routed (+11.3 ps, hold +6.4 ps, no
+overflow) and detail-routed (0 violations); its ECO round and whole
+sign-off run are not yet recorded here. Commit 2cf385d then corrects the
+ECO round's port register set to sign-off's (619 at the top), which this
+rebuild does not have.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (47,703 now, with the twelve-entry FIFO that six banks need for the ingress
@@ -76,13 +82,13 @@ synthesis and the bank count* gives the figures.
 | Accumulate loop | at most 3 cycles | 3 (3 registers) | same |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/ere_bank.toml`, rebuild with the flow of 9137651 |
-| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +10.6 ps, +6.3 ps | same |
-| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 32.9 ps | same |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/ere_bank.toml` in `make -j2 signoff`, bank of the flow of bfcf501 (stages to detailed route from 527dbf2) |
+| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +7.4 ps, +6.5 ps | same |
+| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 31.9 ps | same |
 | Bank static IR drop, its 1% share of 3% | at most 1% | 0.41% | same |
 | Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
 | Bank power, workload at TT | none | 39.6 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
-| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, flow of 9137651 |
+| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, flow of bfcf501 |
 | Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database, flow of 9137651 |
 | Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, flow of 9137651 |
 | Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database, flow of 9137651 |
@@ -137,7 +143,8 @@ netlists, the bank through placement with `signoff run --early` on its placed
 database, `--early` on the top's synthesized netlist, the floorplan and scan
 target check, the latency and loop check, and the bad-input tests of the
 project's own checks. A clean run took 35 minutes on this machine before
-coverage joined it (commit bd3591a). Other targets:
+coverage joined it (commit bd3591a), and 32 minutes with it (commit
+23605fd). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -148,6 +155,6 @@ coverage joined it (commit bd3591a). Other targets:
 | `make final-bank final-top` | clock tree, routing, ECO, final database, DEF, netlist, SPEF and GDS |
 | `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then every own check; it has not yet run through from a clean checkout; the stages that it runs took about 2 h for the bank and 2 h 20 min for the top, run side by side at eight threads each, before the sign-off runs (17 and 55 minutes) |
+| `make -j2 signoff` | both levels to GDS, `signoff run` at each level and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It has not yet run through from a clean checkout. Measured on this machine at eight threads (commit 527dbf2): synthesis of both levels 1 minute, the bank's floorplan to placement 8 minutes, clock tree 4, global route 5, detailed route 58; earlier runs took about 45 minutes for the bank's ECO round, final database and views, 2 h 35 min for the top, and 18 and 55 minutes for the two sign-off runs |
 
 `build/` holds every product and is not committed.
