@@ -79,3 +79,34 @@ Top global route       +5.4 ps, +7.2 ps    +11.3 ps, +6.4 ps, no overflow
 Top detailed route     0 violations        0 violations (81 minutes)
 Top ECO, estimated     not reported        +30.2 ps, +8.0 ps after the repairs
 =====================  ==================  ==================
+
+The ECO round's own figures were as before: 613 port registers with their
+mean clock arrival at 852.4 ps and none moved, the chain inputs and reset
+ports timed for hold, 17 registers behind bank outputs raised to 14 ps of
+hold in three rounds, and setup +30.2 ps with hold +8.0 ps on its
+estimates after the second setup and hold repair. It then touched 7,148
+nets and rerouted every signal net from the guides.
+
+That reroute did not converge in the time that the session had. Its
+violations after each pass of the detailed router::
+
+   pass     0      5      10    15    17     20    22    24    25
+   left     12538  1078   744   534   1624   371   253   233   1482
+
+The previous top's reroute reached 0 in about 80 minutes. This one had run
+130 minutes when the session's work was written down, at its 26th pass,
+and each rise (passes 17 and 25) is the router starting again over larger
+areas. Where its violations lie was not read, since the router writes its
+report only at the end. The first detailed route of the same placement
+reached 0 violations in 81 minutes, so the new port buffer positions alone
+do not block routing, and the reroute after the ECO's edits is the part to
+examine first.
+
+What was not run
+----------------
+
+The top's final database, its whole ``signoff run``, its flat timing and
+its own checks were not reached, so none of the three fixes has been judged
+by sign-off at the top, and the figures of the third run stay in
+``signoff/pending``. The clean ``make -j2 signoff`` has still not run
+through.

@@ -57,10 +57,16 @@ bfcf501 against the current bank: port buffers more than 50 um from their
 pins go back to them, and the ECO round repairs setup again after its hold
 buffers. So far it has placed (+120.3 ps at SS with ideal clocks), built its
 tree (+29.7 ps, hold +3.9 ps), global-routed (+11.3 ps, hold +6.4 ps, no
-overflow) and detail-routed (0 violations); its ECO round and whole
-sign-off run are not yet recorded here. Commit 2cf385d then corrects the
-ECO round's port register set to sign-off's (619 at the top), which this
-rebuild does not have.
+overflow) and detail-routed (0 violations in 81 minutes). Its ECO round
+repaired setup and hold on its estimates (+30.2 ps, +8.0 ps), but the
+reroute of every signal net that follows did not converge in the session's
+time: 233 violations after 25 passes of the detailed router, then 1,482 as
+it restarted over larger areas, where the previous top's reroute reached 0
+in about 80 minutes. The rebuild therefore has no final database, and the
+fixes are not yet judged by sign-off at the top. Commit 2cf385d then
+corrects the ECO round's port register set to sign-off's (619 at the top),
+which this rebuild does not have. The run record *Top port buffers, port
+registers and setup after hold* gives the details.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (47,703 now, with the twelve-entry FIFO that six banks need for the ingress
@@ -155,6 +161,6 @@ coverage joined it (commit bd3591a), and 32 minutes with it (commit
 | `make final-bank final-top` | clock tree, routing, ECO, final database, DEF, netlist, SPEF and GDS |
 | `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
-| `make -j2 signoff` | both levels to GDS, `signoff run` at each level and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It has not yet run through from a clean checkout. Measured on this machine at eight threads (commit 527dbf2): synthesis of both levels 1 minute, the bank's floorplan to placement 8 minutes, clock tree 4, global route 5, detailed route 58; earlier runs took about 45 minutes for the bank's ECO round, final database and views, 2 h 35 min for the top, and 18 and 55 minutes for the two sign-off runs |
+| `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It has not yet run through from a clean checkout. Measured on this machine at eight threads: synthesis of both levels 1 minute, the bank's floorplan to placement 8 minutes, clock tree 4, global route 5, detailed route 58 (commit 527dbf2); the bank's ECO round 45 minutes, final database, GDS and views 6, its sign-off run 15; the top's floorplan to global route 18 minutes and detailed route 81 (commit bfcf501); earlier runs took about 80 minutes for the top's ECO round and 55 for its sign-off run |
 
 `build/` holds every product and is not committed.
