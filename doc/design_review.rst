@@ -117,8 +117,10 @@ and in which commit.
        ``scan_out`` is not observed, with written reasons.
      - ``signoff run --early`` at both levels in CI, and the full timing run
        in both modes.
-     - ``--early`` passes on the placed bank and the synthesized top;
-       the full timing run is open
+     - ``--early`` passes on the placed bank and the synthesized top; the
+       full timing run passes in both modes at the bank (flow of bfcf501)
+       and in ``shift`` at the top, whose ``func`` setup is open (flow of
+       cb9b57b)
    * - DR-10
      - high
      - The stock adder map places ``HAxp5`` (fractional drive) for every
