@@ -58,5 +58,5 @@ ere         placement (6)    bfcf501     +120.3    0         n/a     n/a       n
 ere         clock tree (6)   bfcf501     +29.7     0         +3.9    n/a       n/a    475.2 x 287.3    top_repairs
 ere         global route     bfcf501     +11.3     0         +6.4    0         n/a    475.2 x 287.3    top_repairs
 ere         detailed route   bfcf501     +30.2     0         -5.8    0         0      475.2 x 287.3    top_repairs
-ere         ECO              bfcf501     stopped   n/a       n/a     0         1,482  475.2 x 287.3    top_repairs
+ere         ECO              bfcf501     stopped   n/a       n/a     0         1,689  475.2 x 287.3    top_repairs
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

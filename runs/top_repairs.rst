@@ -90,13 +90,12 @@ nets and rerouted every signal net from the guides.
 That reroute did not converge in the time that the session had. Its
 violations after each pass of the detailed router::
 
-   pass     0      5      10    15    17     20    22    24    25
-   left     12538  1078   744   534   1624   371   253   233   1482
+   pass     0      5      10    15    17     20    24    25     27    32    33
+   left     12538  1078   744   534   1624   371   233   1482   378   170   1689
 
 The previous top's reroute reached 0 in about 80 minutes. This one had run
-130 minutes when the session's work was written down, at its 26th pass,
-and each rise (passes 17 and 25) is the router starting again over larger
-areas. Where its violations lie was not read, since the router writes its
+165 minutes at its 34th pass, when the session ended it, and each rise
+(passes 17, 25 and 33) is the router starting again over larger areas. Where its violations lie was not read, since the router writes its
 report only at the end. The first detailed route of the same placement
 reached 0 violations in 81 minutes, so the new port buffer positions alone
 do not block routing, and the reroute after the ECO's edits is the part to

@@ -60,8 +60,8 @@ tree (+29.7 ps, hold +3.9 ps), global-routed (+11.3 ps, hold +6.4 ps, no
 overflow) and detail-routed (0 violations in 81 minutes). Its ECO round
 repaired setup and hold on its estimates (+30.2 ps, +8.0 ps), but the
 reroute of every signal net that follows did not converge in the session's
-time: 233 violations after 25 passes of the detailed router, then 1,482 as
-it restarted over larger areas, where the previous top's reroute reached 0
+time: it fell to 233 violations after 25 passes of the detailed router
+and to 170 after 33, rising each time it restarted over larger areas, where the previous top's reroute reached 0
 in about 80 minutes. The rebuild therefore has no final database, and the
 fixes are not yet judged by sign-off at the top. Commit 2cf385d then
 corrects the ECO round's port register set to sign-off's (619 at the top),
