@@ -10,6 +10,23 @@ source $level_dir/cts.tcl
 set_routing_limits $max_routing_layer
 set block [ord::get_db_block]
 
+# Each cell's master, place and connections before any edit. A cell that
+# keeps all three keeps its wires.
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+
 # Extracted parasitics for both corners, read before the constraints
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -228,12 +245,6 @@ foreach entry $arrivals {
   }
 }
 
-# Where each cell stands before the repairs
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
 remove_fillers
 global_route -start_incremental
 
@@ -337,14 +348,28 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 report_setup "after the repairs"
 puts "hold, after the repairs:"
 report_worst_slack -min -digits 1
-detailed_placement
 
-# The router redoes only the nets of new, resized or moved cells
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that no other cell moves and the router can keep their wires
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lrange [dict get $before $name] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place while the rest were legalized"
+
+# The router redoes only the nets of new, resized, moved or rewired cells
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -355,41 +380,74 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 
-# Every signal wire goes, and the router starts again from the guides. With
-# only the touched nets' wires destroyed, the router read the kept wires as
-# conflicts and ended its first pass with 1,656,168 violations and broken
-# nets (run record Bank to GDS).
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: wires of $destroyed nets destroyed"
-
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach name {FILLER FILLERxp5} {
     lappend fill_cells ${name}_ASAP7_75t_$flavour
   }
 }
-filler_placement $fill_cells
-global_connect
 
-detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_eco_drc.rpt]]]]
+proc destroy_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  return $destroyed
+}
+
+proc route_eco {pass end_iteration} {
+  set status [catch {detailed_route -output_drc $::reports/8_eco_drc_$pass.rpt -droute_end_iter $end_iteration -verbose 1} message]
+  if {$status} {
+    puts "eco: $pass route stopped: $message"
+    return -1
+  }
+  set report [open $::reports/8_eco_drc_$pass.rpt]
+  set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
+  close $report
+  return $violations
+}
 
 # Signal nets with two pins or more and no wire
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
+proc unrouted_nets {block} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}
+
+# Only the touched nets lose their wires, and the router takes the others'
+# wires as they stand
+puts "eco: wires of [destroy_wires [dict values $touched]] touched nets destroyed"
+filler_placement $fill_cells
+global_connect
+set violations [route_eco incremental 24]
+puts "eco: incremental route, $violations violations, [llength [unrouted_nets $block]] nets unrouted"
+
+# A run that leaves violations, or stops on a pin without an access point
+# on a net that was not touched (DRT-1231), is followed by a full route:
+# every signal wire goes and the router starts again from the guides. An
+# earlier round that kept the other nets' wires ended in 1,656,168
+# violations on the bank (run record Bank to GDS), and the full route then
+# converged there.
+set final_pass incremental
+if {$violations != 0 || [llength [unrouted_nets $block]] > 0} {
+  puts "eco: wires of [destroy_wires [$block getNets]] nets destroyed for a full route"
+  set final_pass full
+  set violations [route_eco full 64]
+  if {$violations < 0} {
+    error "the full route of the ECO round stopped"
   }
 }
+file copy -force $reports/8_eco_drc_$final_pass.rpt $reports/8_eco_drc.rpt
+
+set unrouted [unrouted_nets $block]
 puts "eco: $violations routing violations left, [llength $unrouted] nets unrouted"
 if {[llength $unrouted] > 0} {
   save_stage 8_eco_failed
