@@ -350,7 +350,7 @@ puts "hold, after the repairs:"
 report_worst_slack -min -digits 1
 
 # Unchanged cells are locked while the new and resized ones are legalized,
-# so that no other cell moves and the router can keep their wires
+# so that the layout that routed clean changes only where the repairs were
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -365,7 +365,7 @@ foreach inst $locked {
 }
 puts "eco: [llength $locked] cells held in place while the rest were legalized"
 
-# The router redoes only the nets of new, resized, moved or rewired cells
+# Nets of new, resized, moved or rewired cells
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -380,74 +380,44 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt
 
+# Every signal wire goes, and the router starts again from the guides.
+# With only the touched nets' wires destroyed, the router read the kept
+# wires as conflicts: the bank's first ECO round ended its first pass with
+# 1,656,168 violations, and a second try, with its cells locked and the
+# chain-input buffers counted as changes, had 1,394,947 by 90% of its first
+# pass (run records Bank to GDS and ECO reroute).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets destroyed"
+
 set fill_cells {}
 foreach flavour {L R SL} {
   foreach name {FILLER FILLERxp5} {
     lappend fill_cells ${name}_ASAP7_75t_$flavour
   }
 }
-
-proc destroy_wires {nets} {
-  set destroyed 0
-  foreach net $nets {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-  return $destroyed
-}
-
-proc route_eco {pass end_iteration} {
-  set status [catch {detailed_route -output_drc $::reports/8_eco_drc_$pass.rpt -droute_end_iter $end_iteration -verbose 1} message]
-  if {$status} {
-    puts "eco: $pass route stopped: $message"
-    return -1
-  }
-  set report [open $::reports/8_eco_drc_$pass.rpt]
-  set violations [llength [regexp -all -inline -line {^violation type} [read $report]]]
-  close $report
-  return $violations
-}
-
-# Signal nets with two pins or more and no wire
-proc unrouted_nets {block} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
-  return $unrouted
-}
-
-# Only the touched nets lose their wires, and the router takes the others'
-# wires as they stand
-puts "eco: wires of [destroy_wires [dict values $touched]] touched nets destroyed"
 filler_placement $fill_cells
 global_connect
-set violations [route_eco incremental 24]
-puts "eco: incremental route, $violations violations, [llength [unrouted_nets $block]] nets unrouted"
 
-# A run that leaves violations, or stops on a pin without an access point
-# on a net that was not touched (DRT-1231), is followed by a full route:
-# every signal wire goes and the router starts again from the guides. An
-# earlier round that kept the other nets' wires ended in 1,656,168
-# violations on the bank (run record Bank to GDS), and the full route then
-# converged there.
-set final_pass incremental
-if {$violations != 0 || [llength [unrouted_nets $block]] > 0} {
-  puts "eco: wires of [destroy_wires [$block getNets]] nets destroyed for a full route"
-  set final_pass full
-  set violations [route_eco full 64]
-  if {$violations < 0} {
-    error "the full route of the ECO round stopped"
+# A report every fifth pass shows where a slow route is stuck
+detailed_route -output_drc $reports/8_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+set violations [llength [regexp -all -inline -line {^violation type} [read [open $reports/8_eco_drc.rpt]]]]
+
+# Signal nets with two pins or more and no wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
   }
 }
-file copy -force $reports/8_eco_drc_$final_pass.rpt $reports/8_eco_drc.rpt
-
-set unrouted [unrouted_nets $block]
 puts "eco: $violations routing violations left, [llength $unrouted] nets unrouted"
 if {[llength $unrouted] > 0} {
   save_stage 8_eco_failed
