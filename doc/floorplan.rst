@@ -30,7 +30,8 @@ Stage  Database       Work
                       registers on a leaf buffer of their own, slew, setup
                       and hold repair on extracted parasitics, hold to 14 ps
                       behind a hardened block's outputs, setup and hold
-                      repair once more, then every signal net routed again
+                      repair once more, legalization with every unchanged
+                      cell locked, then every signal net routed again
 9      final          hand-off DEF, netlist and SPEF, then the GDS from KLayout
 =====  =============  ===========================================================
 

@@ -59,4 +59,9 @@ ere         clock tree (6)   bfcf501     +29.7     0         +3.9    n/a       n
 ere         global route     bfcf501     +11.3     0         +6.4    0         n/a    475.2 x 287.3    top_repairs
 ere         detailed route   bfcf501     +30.2     0         -5.8    0         0      475.2 x 287.3    top_repairs
 ere         ECO              bfcf501     stopped   n/a       n/a     0         1,689  475.2 x 287.3    top_repairs
+ere_bank    clock tree       c24ddab     +23.0     0         +6.3    n/a       n/a    150.3 x 114.5    eco_reroute
+ere_bank    global route     c24ddab     +5.7      0         +7.7    0         n/a    150.3 x 114.5    eco_reroute
+ere_bank    detailed route   c24ddab     +1.3      0         -0.3    0         0      150.3 x 114.5    eco_reroute
+ere_bank    ECO              db086c0     stopped   n/a       n/a     0         n/a    150.3 x 114.5    eco_reroute
+ere_bank    sign-off         fd84b82     +8.8      0         +6.4    0         0      150.3 x 114.5    eco_reroute
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -18,15 +18,15 @@ ere,wire_length_um,529714
 ere_bank,bench_bank_updates_per_cycle,0.5
 ere_bank,bench_hot_row_updates_per_cycle,0.3333
 ere_bank,bench_ingress_updates_per_cycle,2
-ere_bank,cell_area_um2,7393.96
+ere_bank,cell_area_um2,7392.56
 ere_bank,core_area_um2,17048.1
 ere_bank,die_area_um2,17210.5
 ere_bank,excepted_endpoints,4
 ere_bank,exceptions,4
-ere_bank,hold_slack_ns,0.00632
+ere_bank,hold_slack_ns,0.006393
 ere_bank,period_ns,1.25
-ere_bank,power_mw,39.6184
-ere_bank,setup_slack_ns,0.010556
+ere_bank,power_mw,39.6165
+ere_bank,setup_slack_ns,0.008818
 ere_bank,synth_cells,47703
 ere_bank,timed_endpoints,29722
-ere_bank,wire_length_um,281370
+ere_bank,wire_length_um,281271

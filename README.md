@@ -25,15 +25,15 @@ RTL, the reference model, the testbench and both protocol models are
 complete, and coverage runs in CI.
 
 The bank `ere_bank` is routed, has its GDS and views, and gives
-**SIGNOFF PASS** in a whole `signoff run` (28 checks passed). The current
-bank was built on this machine: its stages through detailed route in a clean
-`make -j2 signoff` of commit 527dbf2, whose clock tree and global route
-figures repeated the previous rebuild's exactly, then the ECO round, final
-database and views with the flow of commit bfcf501 (port registers counted
-one a port; setup repaired again after the hold buffers). Its figures: setup
-+7.4 ps, hold +6.5 ps, port register skew 31.9 ps, static drop 0.41%,
-power 39.6 mW (run record *Top port buffers, port registers and setup after
-hold*).
+**SIGNOFF PASS** in a whole `signoff run` (26 checks passed; in a clone
+outside the work tree the lock has nothing to compare, so it reads not
+applicable). The current bank comes from a clean `make -j2 signoff`: its
+stages through detailed route at commit c24ddab, then the ECO round, final
+database, views and sign-off at commit fd84b82, whose changes reach no
+earlier stage. The ECO round now locks every cell that its repairs left
+alone before it legalizes, and still routes every signal net again (run
+record *ECO reroute*). Its figures: setup +8.8 ps, hold +6.4 ps, port
+register skew 31.7 ps, static drop 0.41%, power 39.6 mW.
 
 The top `ere` was last signed with the flow of commit cb9b57b, against the
 previous bank build: a new grid (M7 and doubled M8 straps over the banks,
@@ -88,13 +88,13 @@ synthesis and the bank count* gives the figures.
 | Accumulate loop | at most 3 cycles | 3 (3 registers) | same |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run signoff/ere_bank.toml` in `make -j2 signoff`, bank of the flow of bfcf501 (stages to detailed route from 527dbf2) |
-| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +7.4 ps, +6.5 ps | same |
-| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 31.9 ps | same |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `signoff run signoff/ere_bank.toml --record` in a clean `make -j2 signoff`, fd84b82 (stages to detailed route at c24ddab) |
+| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +8.8 ps, +6.4 ps | same |
+| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 31.7 ps | same |
 | Bank static IR drop, its 1% share of 3% | at most 1% | 0.41% | same |
 | Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
 | Bank power, workload at TT | none | 39.6 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
-| Bank detailed route | routed, no violation | 0 violations, 0 antenna violations | `make final-bank`, flow of bfcf501 |
+| Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute | `make final-bank` in the same run |
 | Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database, flow of 9137651 |
 | Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, flow of 9137651 |
 | Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database, flow of 9137651 |
@@ -126,8 +126,10 @@ are clocked about 230 ps ahead of the flops; with the bank widened for the
 1.6:1 top, lanes 0, 3, 5 and 7 sit beside their SRAMs rather than above
 them; a reset held low for exactly the two cycles that the interface asks,
 whose first edge falls in the synchronizer's resolution time, gives the
-logic only one clean reset edge, which three cycles would cover; the ECO round reroutes every signal net, since a partial reroute failed,
-which costs a full detailed route; the bank's simulation checks read a flag of the bank module by an upward
+logic only one clean reset edge, which three cycles would cover; the ECO round reroutes every signal net, which costs a full detailed
+route, because it extracts the routed database in its own session and
+extraction drops the router's patches from the wires that an incremental
+reroute would keep (run record *ECO reroute*); the bank's simulation checks read a flag of the bank module by an upward
 name reference, which every simulator used here accepts; the top's unit tests that ran against a behavioural stand-in of the
 bank are not kept, because the project carries no stand-in.
 
