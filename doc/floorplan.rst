@@ -16,7 +16,8 @@ Stage  Database       Work
 =====  =============  ===========================================================
 1      1_floorplan    outline from the measured cell area, macros, pins, rows, taps
 2      2_scan         flops swapped to their scan twins, clock gates on ``scan_en``
-3      3_pdn          power grid
+3      3_pdn          power grid, and at the top M8 straps over the spine's
+                      rails
 4      4_place        global placement, port buffers more than 50 um from their
                       pins moved back to them, scan stitching, repair,
                       legalization
@@ -289,13 +290,19 @@ Layer    Width       Pitch a net       Use
 M1, M2   0.018 um    0.54 um           rails in the spine
 M7       0.544 um    6.25 um, paired   over the banks, between the M9 straps
 M8       1.5 um      5.4 um            over the banks, two straps in each gap
+M8       0.16 um     0.54 um           over every rail of the spine
 M9       2.0 um      12.5 um           over the whole die, supply pins
 =======  ==========  ================  ==========================================
 
 The rails reach M9 through via stacks of two cut columns, which leave M3
-open beside them. The spine has no M8, because an M8 strap over the rails
-stands in the way of the other rail's stacks, and its own stacks' via
-arrays would overlap the strap's. Over the banks the M8 straps sit in the
+open beside them. Without M8 in the spine, the current of its west end
+reaches the first VSS bump column, 45 um to the east, only through the M9
+straps and the banks' M8. Each rail of the spine therefore gets an M8 strap
+of its own net, 0.16 um wide and the die's width long, which takes in the
+M8 landings of that rail's stacks. A wider strap would stand in the way of
+the other rail's stacks, 0.27 um away. pdngen stops (PDN-0179) when it
+meets M8 in the spine, in its grid or already drawn, so a stage of its own
+draws these straps on the finished grid. Over the banks the M8 straps sit in the
 gaps between the banks' M6 supply pin pairs (a VSS and a VDD pin 0.288 um
 high, every 5.4 um), one of each rail in every gap, so that no M8 strap
 stands in the way of a stack from an M6 pin, mirrored for the north row.

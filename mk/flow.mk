@@ -68,7 +68,7 @@ define later_stamps
 build/$(1)/pnr/2_scan.sha256: build/$(1)/pnr/1_floorplan.sha256 content-stamp-force
 	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/scan.tcl,)
 build/$(1)/pnr/3_pdn.sha256: build/$(1)/pnr/2_scan.sha256 content-stamp-force
-	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/pdn.tcl flow/$(1)/pdn.tcl,)
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/pdn.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/spine_straps.tcl),)
 build/$(1)/pnr/4_place.sha256: build/$(1)/pnr/3_pdn.sha256 content-stamp-force
 	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/place.tcl flow/$(1)/place.tcl,)
 endef
@@ -89,8 +89,12 @@ $(TOP_PNR)/1_floorplan.odb: $(TOP_PNR)/1_floorplan.sha256
 	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/floorplan.tcl,1_floorplan)
 $(TOP_PNR)/2_scan.odb: $(TOP_PNR)/2_scan.sha256 | $(TOP_PNR)/1_floorplan.odb
 	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/scan.tcl,2_scan)
+# The top's spine straps are drawn on the finished grid. The grid is saved
+# under its own name first, so that a failed strap stage leaves no 3_pdn.
 $(TOP_PNR)/3_pdn.odb: $(TOP_PNR)/3_pdn.sha256 | $(TOP_PNR)/2_scan.odb
 	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/pdn.tcl,3_pdn)
+	mv $(TOP_PNR)/3_pdn.odb $(TOP_PNR)/3_pdn_grid.odb
+	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/ere/spine_straps.tcl,3_pdn_straps)
 $(TOP_PNR)/4_place.odb: $(TOP_PNR)/4_place.sha256 | $(TOP_PNR)/3_pdn.odb
 	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/place.tcl,4_place)
 

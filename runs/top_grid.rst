@@ -108,3 +108,46 @@ layout's. The
 spine needs a horizontal path to the bumps that does not collide with the
 rail stacks: M8 straps in the core grid itself, with edges between rails,
 so that pdngen builds one stack through them, is the next attempt.
+
+Spine straps
+------------
+
+The rebuild of the top with the flow of commit ``fd84b82`` read the same
+miss on its routed database (``signoff run --only ir`` on a copy of
+``7_droute.odb``)::
+
+   fail drop/VSS: 2.1941 % (at most 2), 15.4 mV at u_ingress0/hold12987 (7.101, 133.92)
+
+The drop along the spine falls steadily from the west end to the first VSS
+bump column. The worst VSS voltage of the cells in each 5 um of the spine's
+west part:
+
+=========  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+x (um)     0     5     10    15    20    25    30    35    40    45    50
+VSS (mV)   15.3  15.4  15.1  13.3  13.3  12.6  11.1  9.8   8.3   7.6   5.7
+=========  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+So the spine lacks a horizontal path rather than a way up. M8 straps in
+the core grid, at widths of 0.1, 0.16 and 0.2 um, stopped pdngen::
+
+   [WARNING PDN-0178] Remaining channel (0.0000, 116.0910) - (475.2000, 131.4990) on M2 for nets: VDD, VSS
+   [ERROR PDN-0179] Unable to repair all channels.
+
+and so did the same straps drawn before pdngen. Drawn after it, one strap
+over every rail on the rail's own net (213 straps, 0.16 um wide) takes in
+the M8 landings of the rail stacks, which are 0.168 x 0.032 um and
+0.154 x 0.04 um, and keeps 0.17 um from the other rail's landings. On the
+same routed database with those straps added:
+
+=====  ===============================  ======================================
+Rail   Without spine straps             With spine straps
+=====  ===============================  ======================================
+VDD    1.43%, 10.0 mV in the spine      1.32%, 9.2 mV at gen_bank[2].u_bank
+VSS    2.19%, 15.4 mV at the west end   1.70%, 11.9 mV at gen_bank[0].u_bank
+=====  ===============================  ======================================
+
+and ``signoff run --only grid`` passed on it. The straps are now a stage of
+the top's grid (``flow/ere/spine_straps.tcl``). They have not yet been
+through placement, routing or drc in a full build, so the figures above
+rest on a trial database whose signal wiring was not routed around them
+(M8 carries no signal at the top).
