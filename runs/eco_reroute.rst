@@ -74,7 +74,22 @@ reroute::
    [INFO DRT-0199]   Number of violations = 0.
    eco: 0 routing violations left, 0 nets unrouted
 
-The round took 52 minutes, most of it in the reroute. The next step is to
-extract the routed database in a session of its own and have the ECO round
-read that SPEF, so that no kept wire loses its patches. An incremental
-reroute can then be tried again. That has not been run.
+The round took 52 minutes, most of it in the reroute.
+
+Extraction in a session of its own
+----------------------------------
+
+A scratch copy of the stage then extracted the bank's routed database in a
+session of its own, wrote the SPEF, and ran the ECO round on that SPEF with
+the incremental reroute, at four threads. The repairs were the same (632
+nets touched, 319 of them with wires), and the router now read the kept
+wires as they stood::
+
+   Completing 30% with 518 violations.
+   [INFO DRT-0199]   Number of violations = 1423.
+
+against 634,262 at the same point with extraction in the session, and
+14,841 after the first pass of the full reroute. Its second pass had run
+17 minutes at four threads, half done, when it was stopped to free the
+cores for CI, so whether the incremental reroute is quicker than the full
+one was not settled. The flow keeps the full reroute for now.

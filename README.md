@@ -52,21 +52,24 @@ synchronizers' shift bypass; and the VSS drop, 2.21% at the west end of
 the spine against 2%. The run records *Top power grid* and *Top clock tree
 and routing* give the details.
 
-The top is being rebuilt from its floorplan with the fixes of commit
-bfcf501 against the current bank: port buffers more than 50 um from their
-pins go back to them, and the ECO round repairs setup again after its hold
-buffers. So far it has placed (+120.3 ps at SS with ideal clocks), built its
-tree (+29.7 ps, hold +3.9 ps), global-routed (+11.3 ps, hold +6.4 ps, no
-overflow) and detail-routed (0 violations in 81 minutes). Its ECO round
-repaired setup and hold on its estimates (+30.2 ps, +8.0 ps), but the
-reroute of every signal net that follows did not converge in the session's
-time: it fell to 233 violations after 25 passes of the detailed router
-and to 170 after 33, rising each time it restarted over larger areas, where the previous top's reroute reached 0
-in about 80 minutes. The rebuild therefore has no final database, and the
-fixes are not yet judged by sign-off at the top. Commit 2cf385d then
-corrects the ECO round's port register set to sign-off's (619 at the top),
-which this rebuild does not have. The run record *Top port buffers, port
-registers and setup after hold* gives the details.
+The top is being rebuilt in the same clean `make -j2 signoff` (flow of
+commit fd84b82) against the current bank, with the fixes that the third
+run called for: port buffers more than 50 um from their pins go back to
+them, the ECO round repairs setup again after its hold buffers, and its
+port register set is sign-off's. It placed at +76.6 ps (SS, ideal clocks),
+built its tree (+35.2 ps, hold +3.7 ps), global-routed (+6.4 ps, hold
++8.0 ps, no overflow) and detail-routed (0 violations after 8 passes, 84
+minutes). Its ECO round read +9.1 ps and -1.9 ps of hold on the extracted
+wires, repaired hold to +8.0 ps on its estimates, touched 2,457 nets, and
+was in its full reroute at this commit (73 violations after 4 passes). The
+previous rebuild's reroute had not converged, which the run record
+*ECO reroute* traces to the extraction in the same session.
+
+Commit 63ab302 adds M8 straps over every rail of the spine, drawn after
+pdngen, for the VSS drop at the west end of the spine: on a copy of this
+rebuild's routed database they took VSS from 2.19% to 1.70% and VDD from
+1.43% to 1.32% (run record *Top power grid*). The current rebuild does not
+have them, since its grid was built before.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (47,703 now, with the twelve-entry FIFO that six banks need for the ingress
