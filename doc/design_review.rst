@@ -118,9 +118,9 @@ and in which commit.
      - ``signoff run --early`` at both levels in CI, and the full timing run
        in both modes.
      - ``--early`` passes on the placed bank and the synthesized top; the
-       full timing run passes in both modes at the bank (flow of bfcf501)
-       and in ``shift`` at the top, whose ``func`` setup is open (flow of
-       cb9b57b)
+       full timing run passes in both modes at the bank, and at the top
+       setup passes in both modes while hold at FF is open in both, on
+       chain inputs of the ingress registers (flow of fd84b82)
    * - DR-10
      - high
      - The stock adder map places ``HAxp5`` (fractional drive) for every

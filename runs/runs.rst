@@ -64,4 +64,10 @@ ere_bank    global route     c24ddab     +5.7      0         +7.7    0         n
 ere_bank    detailed route   c24ddab     +1.3      0         -0.3    0         0      150.3 x 114.5    eco_reroute
 ere_bank    ECO              db086c0     stopped   n/a       n/a     0         n/a    150.3 x 114.5    eco_reroute
 ere_bank    sign-off         fd84b82     +8.8      0         +6.4    0         0      150.3 x 114.5    eco_reroute
+ere         placement (6)    fd84b82     +76.6     0         n/a     n/a       n/a    475.2 x 287.3    top_rebuild
+ere         clock tree (6)   fd84b82     +35.2     0         +3.7    n/a       n/a    475.2 x 287.3    top_rebuild
+ere         global route     fd84b82     +6.4      0         +8.0    0         n/a    475.2 x 287.3    top_rebuild
+ere         detailed route   fd84b82     +9.1      0         -1.9    0         0      475.2 x 287.3    top_rebuild
+ere         ECO              fd84b82     +9.1      0         +8.0    0         0      475.2 x 287.3    top_rebuild
+ere         sign-off         fd84b82     +2.3      0         -9.7    0         0      475.2 x 287.3    top_rebuild
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

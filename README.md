@@ -35,41 +35,32 @@ alone before it legalizes, and still routes every signal net again (run
 record *ECO reroute*). Its figures: setup +8.8 ps, hold +6.4 ps, port
 register skew 31.7 ps, static drop 0.41%, power 39.6 mW.
 
-The top `ere` was last signed with the flow of commit cb9b57b, against the
-previous bank build: a new grid (M7 and doubled M8 straps over the banks,
-2 um M9, six-column stacks to the banks' M6 pins), the slew margin at
-global route, an ECO step that raises hold behind bank outputs to 14 ps,
-and the earlier fixes for the unrouted ECO clock net and the chain inputs'
-shift hold. Its third whole `signoff run` (recorded in `runs/signoff.csv`)
-gave SIGNOFF FAIL with 21 checks passed. Gatesim, parasitics, LVS,
-routing, drc, hold in every mode and corner (+1.6 ps) and the VDD drop
-pass. Still open, each in `signoff/pending` with its figure and cause:
-setup at SS, -26.6 ps on two endpoints, behind hold buffers that the ECO
-round put on a shared driver; slew at five pins, the worst a port buffer
-placed 170 um from its pin; port register skew, 0.4 ps over, because the
-ECO round counted the registers that the reset ports reach through the
-synchronizers' shift bypass; and the VSS drop, 2.21% at the west end of
-the spine against 2%. The run records *Top power grid* and *Top clock tree
-and routing* give the details.
-
-The top is being rebuilt in the same clean `make -j2 signoff` (flow of
-commit fd84b82) against the current bank, with the fixes that the third
-run called for: port buffers more than 50 um from their pins go back to
-them, the ECO round repairs setup again after its hold buffers, and its
-port register set is sign-off's. It placed at +76.6 ps (SS, ideal clocks),
-built its tree (+35.2 ps, hold +3.7 ps), global-routed (+6.4 ps, hold
-+8.0 ps, no overflow) and detail-routed (0 violations after 8 passes, 84
-minutes). Its ECO round read +9.1 ps and -1.9 ps of hold on the extracted
-wires, repaired hold to +8.0 ps on its estimates, touched 2,457 nets, and
-was in its full reroute at this commit (73 violations after 4 passes). The
-previous rebuild's reroute had not converged, which the run record
-*ECO reroute* traces to the extraction in the same session.
+The top `ere` was rebuilt in the same clean `make -j2 signoff` (flow of
+commit fd84b82), with the fixes that its third sign-off run called for:
+port buffers more than 50 um from their pins moved back to them, setup
+repaired again after the ECO round's hold buffers, and the ECO round's port
+register set equal to sign-off's. Its fourth whole `signoff run` (recorded
+in `runs/signoff.csv`) gave **SIGNOFF OPEN** with 25 checks passed, drc,
+routing, LVS and gatesim among them. Setup is met in every mode and corner
+(+2.3 ps at func SS, where the third run missed by 26.6 ps). Still open,
+each in `signoff/pending` with its figure and cause: hold at FF, -9.7 ps on
+four chain inputs of ingress registers; port register skew (81 ps against
+62.5) and clock slew at TT (106 ps against 60), because the ECO round moved
+58 late ingress input registers one by one onto one upstream clock net;
+slew at 18 pins, 15 of them clock gates' scan enables behind one buffer
+that drives 150 um; and the VSS drop, 2.26% at the west end of the spine.
+Flat timing of both levels meets setup (+2 ps) and misses hold at func FF
+by 15 ps on the same moved ingress registers. The run record *Top rebuild
+in a clean make signoff* gives the details, and *ECO reroute* how the ECO
+round's reroute, which had not converged in the previous rebuild, was
+traced.
 
 Commit 63ab302 adds M8 straps over every rail of the spine, drawn after
 pdngen, for the VSS drop at the west end of the spine: on a copy of this
 rebuild's routed database they took VSS from 2.19% to 1.70% and VDD from
-1.43% to 1.32% (run record *Top power grid*). The current rebuild does not
-have them, since its grid was built before.
+1.43% to 1.32% (run record *Top power grid*). The layout above does not
+have them, since its grid was built before, and no layout has yet been
+built with them.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (47,703 now, with the twelve-entry FIFO that six banks need for the ingress
@@ -98,23 +89,23 @@ synthesis and the bank count* gives the figures.
 | Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
 | Bank power, workload at TT | none | 39.6 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
 | Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute | `make final-bank` in the same run |
-| Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database, flow of 9137651 |
-| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan-bank`, flow of 9137651 |
-| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database, flow of 9137651 |
-| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +102.3 ps | `make place-top`, db9c921 |
-| Top setup and hold after global route, SS and FF | not negative | +5.4 ps, +7.2 ps, no overflow | `make final-top`, global route, flow of cb9b57b |
+| Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database in the clean `make -j2 signoff`, fd84b82 |
+| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan` in the same run |
+| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database in the same run |
+| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +76.6 ps | clean `make -j2 signoff`, fd84b82 |
+| Top setup and hold after global route, SS and FF | not negative | +6.4 ps, +8.0 ps, no overflow | same |
 | Top detailed route | routed, no violation | 0 violations, and 0 after the ECO round's reroute | same |
-| Top sign-off, whole run | SIGNOFF PASS | third run FAIL: 21 passed; setup, slew, port skew and VSS drop miss (see Status), and four checks failed only on pending rows that the run made obsolete or on the bank's report predating a lint comment | `signoff run signoff/ere.toml --record`, flow of cb9b57b |
-| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | setup -26.6 ps (func SS, 2 endpoints), hold +1.6 ps | same; setup open in `signoff/pending` |
-| Top static IR drop, its 2% share of 3% | at most 2% | VDD under 2% (passed), VSS 2.21% | same; VSS open in `signoff/pending` |
-| Top DRC and LVS | no class of error beyond a stock block's | pass (no judged marker in 279 sampled windows) and pass (traced, since the kit has no LVS deck) | same |
+| Top sign-off, whole run | SIGNOFF PASS | fourth run OPEN: 25 passed; hold at FF, port register skew and clock slew, slew, and VSS drop open (see Status) | `signoff run signoff/ere.toml --record` in the same run |
+| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | setup +2.3 ps (func SS), hold -9.7 ps (FF, 4 endpoints) | same; hold open in `signoff/pending` |
+| Top static IR drop, its 2% share of 3% | at most 2% | VDD under 2% (passed), VSS 2.26% | same; VSS open in `signoff/pending` |
+| Top DRC and LVS | no class of error beyond a stock block's | pass and pass (traced, since the kit has no LVS deck) | same |
 | Top power, workload at TT | none | 250.1 mW, each bank at its own run's 39.6 mW | same |
-| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup -27 ps (func SS, 6 endpoints, the path of the top's setup miss); hold +1 ps (func FF) | `make check-flat`, flow of cb9b57b; open in `signoff/pending` |
-| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.21% | `check_cells.py` on the final database, flow of cb9b57b |
-| Floorplan and scan targets, final | every item | bank 28 and top 25 items, none failed | `check_floorplan.tcl` on both final databases, flows of 9137651 and cb9b57b |
+| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +2 ps (func SS); hold -15 ps (func FF, 45 endpoints, ingress ports to the moved input registers) | `make check-flat` in the same run; open in `signoff/pending` |
+| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.24% (bank 0.37%) | `check_cells.py` on both final databases in the same run |
+| Floorplan and scan targets, final | every item | bank 28 and top 25 items, none failed | `check_floorplan.tcl` on both final databases in the same run |
 | Top outline | about 1.6:1, channels at most 12 um | 475.2 x 287.3 um (1.65), 11.52 um | `make place-top`, db9c921 |
 | Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels, db9c921 |
-| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan`, flows of 9137651 and cb9b57b |
+| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan` in the same run |
 
 The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
@@ -166,6 +157,6 @@ coverage joined it (commit bd3591a), and 32 minutes with it (commit
 | `make final-bank final-top` | clock tree, routing, ECO, final database, DEF, netlist, SPEF and GDS |
 | `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
-| `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It has not yet run through from a clean checkout. Measured on this machine at eight threads: synthesis of both levels 1 minute, the bank's floorplan to placement 8 minutes, clock tree 4, global route 5, detailed route 58 (commit 527dbf2); the bank's ECO round 45 minutes, final database, GDS and views 6, its sign-off run 15; the top's floorplan to global route 18 minutes and detailed route 81 (commit bfcf501); earlier runs took about 80 minutes for the top's ECO round and 55 for its sign-off run |
+| `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It ran through from an empty build folder in about 6 hours 15 minutes on this machine at eight threads (commit fd84b82, the bank's stages to detailed route at c24ddab, whose later changes reach none of them): the bank to its GDS and views about 2 hours (detailed route 46 minutes, ECO round 52), the top's floorplan to global route 10 minutes, detailed route 90, ECO round 115, its sign-off run 39, and the bank's sign-off run 13 beside the top's layout. It ends with a failure while `check-flat` fails |
 
 `build/` holds every product and is not committed.
