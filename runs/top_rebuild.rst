@@ -74,9 +74,14 @@ and moving registers one at a time cannot serve a whole late group.
 
 *Scan enable slew.* ``wire7921``, a BUFx16f that repair placed at
 x = 205 um, drives the scan enable of 17 clock gates spread from x = 54 to
-205 um, and the slew at the far ones is 411 ps. The slew limit was met on
-the estimates of the global route, 20% under its limit; on the extracted
-wires it was not.
+205 um, and the slew at the far ones is 411 ps. Neither the global
+route's repair, which holds slew 20% under its limit on its estimates, nor
+the ECO round's repair on the detailed route's extraction split that net,
+and the ECO round's full reroute then laid every wire again, so the wires
+that it repaired against are not the final ones. Which of these let the
+net through was not traced. The flow's constraints hold ``scan_en`` by
+case analysis, but OpenSTA still reports this slew with them (411.5 ps on
+the final database and SPEF), so the case analysis does not hide it.
 
 *VSS drop.* As in the trial on the routed database (run record *Top power
 grid*), 2.26% at the west end of the spine. The spine straps of commit
