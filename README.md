@@ -121,7 +121,7 @@ are clocked about 230 ps ahead of the flops; with the bank widened for the
 them; a reset held low for exactly the two cycles that the interface asks,
 whose first edge falls in the synchronizer's resolution time, gives the
 logic only one clean reset edge, which three cycles would cover; the ECO round reroutes every signal net, which costs a full detailed
-route, because it extracts the routed database in its own session and
+route, because it extracts the routed database in the same session, and
 extraction drops the router's patches from the wires that an incremental
 reroute would keep (run record *ECO reroute*); the bank's simulation checks read a flag of the bank module by an upward
 name reference, which every simulator used here accepts; the top's unit tests that ran against a behavioural stand-in of the
