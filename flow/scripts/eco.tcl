@@ -202,7 +202,15 @@ set mean [expr {$mean / max(1, [llength $arrivals])}]
 # Moved from 4% of the period, a margin under the 5% that sign-off holds
 set skew_limit [expr {0.04 * 1250}]
 puts [format "eco: %d port registers, mean clock arrival %.1f ps" [llength $arrivals] $mean]
-foreach entry $arrivals {
+
+# The arrivals are read before any move, and each register moved loads its
+# new net further, so at most four join one net, the latest first. The
+# top's first ECO round moved 58 ingress registers onto one clock gate's
+# output, where its own estimates put them 50 to 53 ps late, and sign-off
+# then read them up to 81 ps from the mean.
+set move_limit 4
+set moved_onto [dict create]
+foreach entry [lsort -real -decreasing -index 1 $arrivals] {
   lassign $entry inst arrival
   if {$arrival - $mean <= $skew_limit} continue
   set clock_iterm [$inst findITerm CLK]
@@ -222,6 +230,12 @@ foreach entry $arrivals {
   }
   set old_net [$clock_iterm getNet]
   if {$best eq $old_net} continue
+  dict incr moved_onto [$best getName]
+  if {[dict get $moved_onto [$best getName]] > $move_limit} {
+    puts [format "eco: %s stays at %.1f ps, %d registers already moved onto %s" \
+      [$inst getName] $arrival $move_limit [$best getName]]
+    continue
+  }
   $clock_iterm disconnect
   $clock_iterm connect $best
   puts [format "eco: %s clocked from %s, %.1f ps for %.1f ps" [$inst getName] [$best getName] $best_arrival $arrival]
@@ -295,8 +309,53 @@ foreach net [$block getNets] {
 }
 
 # Slew and capacitance on extracted wires. The long-wire rule is left out,
-# since placement already buffered by length.
+# since placement already buffered by length. repair_design passes over a
+# net held by case analysis, and the functional constraints hold scan_en,
+# so its tree is repaired with the port free (sign-off of the top: 411 ps
+# of slew at the clock gates' SE pins behind one buffer).
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 10000
+
+# Drivers near the slew limit. repair_design reads the extracted slews but
+# sizes with wire-load estimates, and left a buffer at 333 ps against the
+# 320 ps limit. The full reroute below moves wires again, and three buffers
+# under the limit before it came out at 323 to 342 ps. A buffer or inverter
+# whose net reaches 90% of the limit here is swapped for the next drive up.
+# The limit is set on the design for that, and then set to the library's
+# 320 ps, which also holds the pins of the hardened blocks, whose timing
+# views carry no limit. Their pins are left out of the margin.
+set slew_limit_margin 0.9
+set_max_transition [expr {$slew_limit_margin * 320}] [current_design]
+with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}
+set_max_transition 320 [current_design]
+set drive_steps {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13}}
+set upsized {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} continue
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
+  if {![$iterm isOutputSignal]} {
+    set iterm [[$iterm getNet] getFirstOutput]
+  }
+  if {$iterm eq "NULL"} continue
+  set inst [$iterm getInst]
+  if {[$inst getName] in $upsized} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV)x([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind size suffix]} {
+    puts "eco: $pin_name near the slew limit, driver $master left as it is"
+    continue
+  }
+  set steps [dict get $drive_steps $kind]
+  set next [lindex $steps [expr {[lsearch -exact $steps $size] + 1}]]
+  if {$next eq ""} {
+    puts "eco: $pin_name near the slew limit, driver $master is the largest"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${kind}x${next}_$suffix]
+  lappend upsized [$inst getName]
+  puts "eco: [$inst getName] $master to ${kind}x${next}_$suffix for $pin_name"
+}
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
