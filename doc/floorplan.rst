@@ -28,8 +28,10 @@ Stage  Database       Work
 8      8_eco          chain input buffers, shift hold of the reset ports, early
                       input hold at a level with hardened blocks, port
                       registers moved nearer the mean clock arrival, far
-                      registers on a leaf buffer of their own, slew, setup
-                      and hold repair on extracted parasitics, hold to 14 ps
+                      registers on a leaf buffer of their own, slew (with
+                      ``scan_en`` free, and drivers above 90% of the limit
+                      sized up), setup and hold repair on extracted
+                      parasitics, hold to 14 ps
                       behind a hardened block's outputs, setup and hold
                       repair once more, legalization with every unchanged
                       cell locked, then every signal net routed again
@@ -186,7 +188,11 @@ through buffers alone, to the net whose arrival lies nearest the mean, and
 removes the tree buffers that are left with no load. The port registers are
 those on the ports' timed paths in the functional mode, as sign-off counts
 them, so the top's reset ports, whose paths into the logic pass only the
-synchronizers' shift bypass, are left out.
+synchronizers' shift bypass, are left out. The arrivals are read once,
+before any move, and every register moved adds load to its new net, so at
+most four registers join one net, the latest first. Without that cap the
+top's ECO round once moved 58 ingress input registers onto the output of
+their clock gate, and they then arrived up to 81 ps from the mean.
 
 Scan
 ~~~~
@@ -214,6 +220,10 @@ models for SS, TT and FF are each written in a session with that corner alone,
 since with several corners loaded every model gets the slow clock-to-output.
 They are written from a copy of the bank's SDC without ``set_driving_cell``,
 which ``write_timing_model`` would otherwise count into every arc.
+``write_timing_model`` gives the inputs no slew limit, so the script adds
+the 320 ps of the port buffer that every bank input enters. Without it the
+top's repair left the broadcast wires alone, and 711 bank inputs of the
+routed top stood between 321 and 775 ps.
 
 Top
 ---

@@ -161,13 +161,19 @@ abstract-bank: $(BANK_VIEW_FILES)
 $(BANK_VIEWS)/abstract.sha256: $(BANK_PNR)/final.sha256 content-stamp-force
 	$(call content_stamp,$< flow/scripts/abstract.tcl $(BANK_SDC),)
 
+# A line break, so that each corner's stage keeps recipe lines of its own
+define newline
+
+
+endef
+
 $(BANK_VIEW_FILES) &: $(BANK_VIEWS)/abstract.sha256 | $(BANK_PNR)/final.odb
 	@mkdir -p $(BANK_VIEWS)/sdc
 	sed '/set_driving_cell/d' constraints/ere_common.sdc > $(BANK_VIEWS)/sdc/ere_common.sdc
 	cp constraints/ere_bank_func.sdc $(BANK_VIEWS)/sdc/
 	$(foreach corner,slow typical fast,$(call run_stage,$(BANK_PNR),$(BANK_SETTINGS) \
 	  TYPICAL_LIBS="$(call flow_libs,ere_bank,TT) $(NLDM)/fakeram7_256x34.lib" \
-	  SDC_FILE=$(BANK_VIEWS)/sdc/ere_bank_func.sdc VIEWS_DIR=$(BANK_VIEWS) VIEW_CORNER=$(corner),flow/scripts/abstract.tcl,abstract_$(corner)))
+	  SDC_FILE=$(BANK_VIEWS)/sdc/ere_bank_func.sdc VIEWS_DIR=$(BANK_VIEWS) VIEW_CORNER=$(corner),flow/scripts/abstract.tcl,abstract_$(corner))$(newline))
 
 # Reports of the placed database: timing at the slow corner, congestion, pictures
 report-bank: $(BANK_PNR)/4_place.odb
