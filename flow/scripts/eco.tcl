@@ -321,9 +321,7 @@ repair_design -max_wire_length 10000
 # 320 ps limit. The full reroute below moves wires again, and three buffers
 # under the limit before it came out at 323 to 342 ps. A buffer or inverter
 # whose net reaches 90% of the limit here is swapped for the next drive up.
-# The limit is set on the design for that, and then set to the library's
-# 320 ps, which also holds the pins of the hardened blocks, whose timing
-# views carry no limit. Their pins are left out of the margin.
+# The margin is set on the design for that, and then the library's 320 ps.
 set slew_limit_margin 0.9
 set_max_transition [expr {$slew_limit_margin * 320}] [current_design]
 with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}
@@ -333,7 +331,6 @@ set upsized {}
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} continue
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  if {[[[$iterm getInst] getMaster] isBlock]} continue
   if {![$iterm isOutputSignal]} {
     set iterm [[$iterm getNet] getFirstOutput]
   }
