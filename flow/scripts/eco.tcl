@@ -114,7 +114,8 @@ foreach bterm [$block getBTerms] {
 # from the mean arrival over its own registers, but across the hierarchy the
 # mean also covers the blocks' registers, and flat timing of the top put it
 # up to 24 ps earlier (FF), so the ingress and credit inputs missed hold
-# there by up to that much. Their hold is repaired 30 ps early.
+# there by up to that much. Repaired 30 ps early, they still missed by
+# 3 ps in flat timing (in0_grad[102]), so their hold is repaired 40 ps early.
 set hardened 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeram7_256x34"} {
@@ -122,7 +123,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$hardened} {
-  set port_hold_margin 30
+  set port_hold_margin 40
   set early_inputs {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -270,6 +271,7 @@ global_route -start_incremental
 # gets no guide and stays unrouted.
 set far_limit [dbu 80]
 set far_groups 0
+set far_registers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
@@ -300,11 +302,13 @@ foreach net [$block getNets] {
   $new_net setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
+  set wire [micron [expr {abs($x / [llength $far] - [lindex $origin 0]) + abs($y / [llength $far] - [lindex $origin 1])}]]
   foreach iterm $far {
     $iterm disconnect
     $iterm connect $new_net
+    lappend far_registers [$iterm getInst] $wire
   }
-  puts "eco: [llength $far] registers on [$net getName] moved to $name"
+  puts [format "eco: %d registers on %s moved to %s, %.0f um from the leaf" [llength $far] [$net getName] $name $wire]
   incr far_groups
 }
 
@@ -392,6 +396,40 @@ if {$hardened} {
         -buffer_name $name -net_name ${name}_net
       incr index
     }
+  }
+}
+
+# Registers on a far clock buffer. The wire to that buffer is not in this
+# session's extraction, and sign-off clocked two registers 129 um from
+# their leaf about 70 ps later than this session did
+# (u_core_regs/event_valid_q[3]: hold -21.7 ps at FF, -32 ps in flat
+# timing). Their hold is raised to the margin plus 0.55 ps a micron of that
+# wire, the delay that sign-off gave it, with a buffer at a data input each
+# round.
+set far_delay_per_um 0.55
+for {set round 0} {$round < 8} {incr round} {
+  set short {}
+  foreach {inst wire} $far_registers {
+    set target [expr {$hold_margin + $far_delay_per_um * $wire}]
+    foreach pin_name {D SI} {
+      set pin [get_pins -quiet [$inst getName]/$pin_name]
+      if {$pin eq ""} continue
+      set path [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+      if {[llength $path] == 0} continue
+      set slack [get_property $path slack]
+      if {$slack < $target} {
+        lappend short $pin
+        puts [format "eco: round %d, %s hold %.1f ps, raised towards %.1f ps" $round [get_full_name $pin] $slack $target]
+      }
+    }
+  }
+  if {[llength $short] == 0} break
+  set index 0
+  foreach pin $short {
+    set name eco_far_hold_${round}_$index
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_$::env(PRIMARY_FLAVOUR) -load_pins $pin \
+      -buffer_name $name -net_name ${name}_net
+    incr index
   }
 }
 
