@@ -149,7 +149,31 @@ input hold 40 ps early instead of 30.
 Sixth sign-off run of the top
 -----------------------------
 
+The ECO round of commit ``27f9e3d`` was run on the same detailed route
+(flow otherwise as above). Its far-register loop raised the hold of the two
+registers on ``eco_far_clock_0`` and four on ``eco_far_clock_1`` in seven
+rounds, and its full reroute converged to 0 markers. The sixth whole
+``signoff run signoff/ere.toml`` read the pending rows of the fifth, which
+its electrical, clock and drop checks no longer needed::
+
+   OPEN  slack        fail setup/func/SS: -0.008077 ns (at least 0), in1_valid to u_ingress1/_5089_/ENA; 1 of 11888 endpoints miss
+
+Hold is met at every corner in both modes. The drop is 1.32% on VDD and
+1.70% on VSS, with each bank at the 39.62 mW of its own run. The setup miss
+comes from the input hold repair: the path carries four BUFx2 (about
+130 ps) ahead of the clock gate's enable, which is checked against the
+gate's own early clock. Flat timing of both levels passed in every mode and
+corner (setup +12 ps at func SS, hold +1 ps at func FF), and the cell,
+floorplan and scan checks passed (SLVT 0.20% top, 0.37% bank; 28 of 28 and
+4 of 4 chains).
+
 What was not run
 ----------------
 
-See the sections below as they are filled from the runs.
+The sixth run's drc and mutants had not ended when this record was
+written, so its final verdict and its figures in ``runs/signoff.csv`` are
+not recorded. The bank's ECO round was not run again for commit
+``27f9e3d``, whose changes act only at a level with hardened blocks or far
+clock groups, which the bank has neither of. The top was not rebuilt by
+``make`` itself: its stages ran from make's own dry run in clones, since
+make would first have run the bank's ECO round again.

@@ -35,32 +35,18 @@ alone before it legalizes, and still routes every signal net again (run
 record *ECO reroute*). Its figures: setup +8.8 ps, hold +6.4 ps, port
 register skew 31.7 ps, static drop 0.41%, power 39.6 mW.
 
-The top `ere` was rebuilt in the same clean `make -j2 signoff` (flow of
-commit fd84b82), with the fixes that its third sign-off run called for:
-port buffers more than 50 um from their pins moved back to them, setup
-repaired again after the ECO round's hold buffers, and the ECO round's port
-register set equal to sign-off's. Its fourth whole `signoff run` (recorded
-in `runs/signoff.csv`) gave **SIGNOFF OPEN** with 25 checks passed, drc,
-routing, LVS and gatesim among them. Setup is met in every mode and corner
-(+2.3 ps at func SS, where the third run missed by 26.6 ps). Still open,
-each in `signoff/pending` with its figure and cause: hold at FF, -9.7 ps on
-four chain inputs of ingress registers; port register skew (81 ps against
-62.5) and clock slew at TT (106 ps against 60), because the ECO round moved
-58 late ingress input registers one by one onto one upstream clock net;
-slew at 18 pins, 15 of them clock gates' scan enables behind one buffer
-that drives 150 um; and the VSS drop, 2.26% at the west end of the spine.
-Flat timing of both levels meets setup (+2 ps) and misses hold at func FF
-by 15 ps on the same moved ingress registers. The run record *Top rebuild
-in a clean make signoff* gives the details, and *ECO reroute* how the ECO
-round's reroute, which had not converged in the previous rebuild, was
-traced.
-
-Commit 63ab302 adds M8 straps over every rail of the spine, drawn after
-pdngen, for the VSS drop at the west end of the spine: on a copy of this
-rebuild's routed database they took VSS from 2.19% to 1.70% and VDD from
-1.43% to 1.32% (run record *Top power grid*). The layout above does not
-have them, since its grid was built before, and no layout has yet been
-built with them.
+The top `ere` was rebuilt from its floorplan with the M8 spine straps, bank
+views that carry the 320 ps input slew limit of the bank's port buffers,
+and ECO round fixes for the port register moves, the scan enable tree,
+drivers near the slew limit and registers on far clock buffers (commits
+63ab302 to 27f9e3d; run record *Bank input slew and the ECO round's
+fixes*). In its sixth whole `signoff run`, electrical, clocks, drop
+(VDD 1.32%, VSS 1.70%), hold at every corner, drc of the fifth run, LVS and
+routing pass; one setup endpoint misses by 8.1 ps at func SS (in1_valid to
+a clock gate's enable, behind input hold buffers), listed in
+`signoff/pending`. Flat timing of both levels passes (+12 ps setup, +1 ps
+hold). The sixth run's drc had not ended when this was written, and the
+table below still gives the fourth run's figures where it names them.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (47,703 now, with the twelve-entry FIFO that six banks need for the ingress
