@@ -25,8 +25,9 @@ Stage  Database       Work
 6      6_groute       global route, repair against its parasitics (slew 20% under
                       its limit, since extraction reads long nets higher)
 7      7_droute       fill and decap, then detailed route
-8      8_eco          chain input buffers, shift hold of the reset ports, early
-                      input hold at a level with hardened blocks, port
+8      8_eco          chain input buffers, shift hold of the reset ports, input
+                      hold repaired early and input setup late at a level
+                      with hardened blocks, port
                       registers moved nearer the mean clock arrival, far
                       registers on a leaf buffer of their own, slew (with
                       ``scan_en`` free, and drivers above 90% of the limit

@@ -130,8 +130,23 @@ if {$hardened} {
     if {[$bterm getIoType] ne "INPUT" || [regexp {^(core_clk|apb_clk|scan_|apb_|.*_rst_n$)} $name]} continue
     lappend early_inputs $name
   }
-  set_input_delay {*}[at_mean_arrival core_clk] -min -$port_hold_margin [get_ports $early_inputs]
+  set reference [at_mean_arrival core_clk]
+  set_input_delay {*}$reference -min -$port_hold_margin [get_ports $early_inputs]
   puts "eco: [llength $early_inputs] core inputs repaired for hold $port_hold_margin ps early"
+
+  # Input setup margin. The top's sixth sign-off run read -8.1 ps from
+  # in1_valid to a clock gate's enable, behind the hold buffers of the line
+  # above, where this session had left no endpoint under +13.8 ps. Nets that
+  # the repairs touch are only estimated here, and sign-off picks the
+  # budgets' reference register again on the rerouted design (5 ps later in
+  # that run). The inputs' setup is therefore repaired 40 ps late, as their
+  # hold is repaired 40 ps early.
+  set port_setup_margin 40
+  foreach name $early_inputs {
+    set budget [expr {$name eq "eg_credit" ? 625 : 500}]
+    set_input_delay {*}$reference -max [expr {$budget + $port_setup_margin}] [get_ports $name]
+  }
+  puts "eco: [llength $early_inputs] core inputs repaired for setup $port_setup_margin ps late"
 }
 
 # Port registers clocked far from their mean. Sign-off holds every register
