@@ -70,4 +70,12 @@ ere         global route     fd84b82     +6.4      0         +8.0    0         n
 ere         detailed route   fd84b82     +9.1      0         -1.9    0         0      475.2 x 287.3    top_rebuild
 ere         ECO              fd84b82     +9.1      0         +8.0    0         0      475.2 x 287.3    top_rebuild
 ere         sign-off         fd84b82     +2.3      0         -9.7    0         0      475.2 x 287.3    top_rebuild
+ere         placement (6)    e5d482e     +114.4    0         n/a     n/a       n/a    475.2 x 287.3    top_slew
+ere         clock tree (6)   e5d482e     +25.5     0         +3.3    n/a       n/a    475.2 x 287.3    top_slew
+ere         global route     e5d482e     +5.8      0         +5.8    0         n/a    475.2 x 287.3    top_slew
+ere         detailed route   e5d482e     +30.7     0         -4.1    0         0      475.2 x 287.3    top_slew
+ere         ECO              e5d482e     +13.8     0         +8.0    0         0      475.2 x 287.3    top_slew
+ere         sign-off         e5d482e     -1.6      -1.6      -21.7   0         0      475.2 x 287.3    top_slew
+ere         ECO              27f9e3d     +13.8     0         +8.0    0         0      475.2 x 287.3    top_slew
+ere         sign-off         27f9e3d     -8.1      -8.1      +3.0    0         n/a    475.2 x 287.3    top_slew
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

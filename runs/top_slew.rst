@@ -167,12 +167,56 @@ corner (setup +12 ps at func SS, hold +1 ps at func FF), and the cell,
 floorplan and scan checks passed (SLVT 0.20% top, 0.37% bank; 28 of 28 and
 4 of 4 chains).
 
+Input setup margin
+------------------
+
+The reported path runs from ``in1_valid`` through four BUFx2, the input
+buffer, a NAND2, a BUFx2 that drives 22.8 fF and an INVx1 to the enable of
+``u_ingress1/_5089_``, whose clock arrives 260 ps ahead of the mean::
+
+     4   22.7659    0.1517    0.0773    1.6143 ^ u_ingress1/place7231/Y (BUFx2_ASAP7_75t_L)
+     1    6.9643    0.1102    0.1167    1.7310 v u_ingress1/_4708_/Y (INVx1_ASAP7_75t_R)
+                    0.1106    0.0044    1.7354 v u_ingress1/_5089_/ENA (ICGx1_ASAP7_75t_R)
+                                       -0.0081   slack (VIOLATED)
+
+The ECO round had left no endpoint under +13.8 ps, so about 22 ps were
+lost between its estimate and sign-off. We read the detailed route and the
+final database again in scratch sessions. On the detailed route the path
+had +37 ps, and the round's hold repair then put a fourth BUFx2 (33 ps) on
+it. The input budgets count from the register nearest the mean clock
+arrival, which the SDC picks when it is read: the same register lay 1.3 ps
+later after the reroute, and sign-off picked another one, 3.3 ps later
+still. The rest is the difference between the round's estimates for the
+nets it touched and the extraction of the new route. The only other input
+endpoint under 30 ps was the same gate's twin behind ``in0_valid``
+(+12.3 ps), and no output was under 30 ps.
+
+Commit ``fb87bdb`` repairs the setup of the top's core inputs with their
+budgets 40 ps later, as their hold is repaired 40 ps early. In the ECO round
+this made one endpoint fail before the repairs, which a threshold swap
+fixed, and hold repair then kept every input path above that margin.
+
+A test of that commit's round on the same detailed route (at four threads,
+so not the release's result) ended with 0 routing markers, and
+``signoff run signoff/ere.toml --only slack,electrical,clocks`` on it gave:
+
+=========================  ==============  ==============
+Figure                     Sixth run       Test of fb87bdb
+=========================  ==============  ==============
+Setup, worst over modes    -8.1 ps         +22.6 ps
+Hold, worst over modes     +3.0 ps         +2.5 ps
+Electrical                 pass            pass, 13 of 13
+Clocks                     pass            pass, 16 of 16
+=========================  ==============  ==============
+
+Its slack check failed only on the stale pending row.
+
 What was not run
 ----------------
 
-The sixth run's drc and mutants had not ended when this record was
-written, so its final verdict and its figures in ``runs/signoff.csv`` are
-not recorded. The bank's ECO round was not run again for commit
+The sixth run's drc and mutants were stopped with the session before they
+ended, so that run has no final verdict and its figures are not in
+``runs/signoff.csv``. The bank's ECO round was not run again for commit
 ``27f9e3d``, whose changes act only at a level with hardened blocks or far
 clock groups, which the bank has neither of. The top was not rebuilt by
 ``make`` itself: its stages ran from make's own dry run in clones, since
