@@ -78,4 +78,11 @@ ere         ECO              e5d482e     +13.8     0         +8.0    0         0
 ere         sign-off         e5d482e     -1.6      -1.6      -21.7   0         0      475.2 x 287.3    top_slew
 ere         ECO              27f9e3d     +13.8     0         +8.0    0         0      475.2 x 287.3    top_slew
 ere         sign-off         27f9e3d     -8.1      -8.1      +3.0    0         n/a    475.2 x 287.3    top_slew
+ere_bank    detailed route   fb87bdb     +1.3      0         -0.3    0         0      150.3 x 114.5    top_slew
+ere_bank    ECO              fb87bdb     +11.2     0         +8.0    0         0      150.3 x 114.5    top_slew
+ere_bank    sign-off         fb87bdb     +8.8      0         +6.4    0         0      150.3 x 114.5    top_slew
+ere         global route     fb87bdb     +5.8      0         +5.8    0         n/a    475.2 x 287.3    top_slew
+ere         detailed route   fb87bdb     +30.7     0         -4.1    0         0      475.2 x 287.3    top_slew
+ere         ECO              fb87bdb     +8.3      0         +8.0    0         0      475.2 x 287.3    top_slew
+ere         sign-off         fb87bdb     +22.6     0         +2.5    0         0      475.2 x 287.3    top_slew
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -2,19 +2,19 @@ name,figure,value
 ere,bench_bank_updates_per_cycle,0.5
 ere,bench_hot_row_updates_per_cycle,0.3333
 ere,bench_ingress_updates_per_cycle,2
-ere,cell_area_um2,4282.61
+ere,cell_area_um2,4397.65
 ere,core_area_um2,136515
 ere,die_area_um2,136515
 ere,excepted_endpoints,260
 ere,exceptions,14
-ere,hold_slack_ns,-0.009693
+ere,hold_slack_ns,0.002521
 ere,max_delays_ns,1.25
 ere,period_ns,1.25
-ere,power_mw,250.142
-ere,setup_slack_ns,0.002265
+ere,power_mw,250.319
+ere,setup_slack_ns,0.022597
 ere,synth_cells,17744
 ere,timed_endpoints,24463
-ere,wire_length_um,531490
+ere,wire_length_um,530523
 ere_bank,bench_bank_updates_per_cycle,0.5
 ere_bank,bench_hot_row_updates_per_cycle,0.3333
 ere_bank,bench_ingress_updates_per_cycle,2

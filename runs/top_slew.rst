@@ -211,6 +211,36 @@ Clocks                     pass            pass, 16 of 16
 
 Its slack check failed only on the stale pending row.
 
+Release run
+-----------
+
+A clean ``make -j2 signoff`` from an empty build folder, started at
+commit ``fb87bdb`` at eight threads, ran through in 4 hours 51 minutes and
+every step passed. Before the top's sign-off step its checkout moved to
+``ec8262e``, which dropped the last pending row and changed only
+documents. The bank came out as before up to its detailed route (+1.3 ps,
+-0.3 ps), and its sign-off figures are unchanged. The top's stages
+reproduced the rebuild above up to its detailed route, and its ECO round
+followed the test's steps and gave the same flat timing figures::
+
+   SIGNOFF PASS ere_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS ere: 29 passed; not applicable: lock, frozen, antenna, faults, record
+   figures: ... power_mw=250.32 period_ns=1.25 setup_slack_ns=0.022597 hold_slack_ns=0.002521 ...
+
+=================================  ==============  ==============
+Figure                             Sixth run       Release run
+=================================  ==============  ==============
+Setup, worst over modes            -8.1 ps         +22.6 ps
+Hold, worst over modes             +3.0 ps         +2.5 ps
+Port register skew at SS           passed          43.6 ps
+Drop, VDD and VSS                  1.32%, 1.70%    1.32%, 1.70%
+Flat timing, setup and hold        +12 ps, +1 ps   +14 ps, +2 ps
+Verdict                            not reached     SIGNOFF PASS
+=================================  ==============  ==============
+
+The lock reads not applicable in that run, because the clone lies outside
+the work tree that holds the locked copies.
+
 What was not run
 ----------------
 

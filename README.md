@@ -20,36 +20,20 @@ them in `doc/`, and the run records in [Runs](runs/runs.rst).
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. The
-RTL, the reference model, the testbench and both protocol models are
-complete, and coverage runs in CI.
-
-The bank `ere_bank` is routed, has its GDS and views, and gives
-**SIGNOFF PASS** in a whole `signoff run` (26 checks passed; in a clone
+Both levels give **SIGNOFF PASS**, and the project's own checks pass, in
+one clean `make -j2 signoff` from an empty build folder: the bank in a
+whole `signoff run` with 26 checks passed, the top with 29 (in a clone
 outside the work tree the lock has nothing to compare, so it reads not
-applicable). The current bank comes from a clean `make -j2 signoff`: its
-stages through detailed route at commit c24ddab, then the ECO round, final
-database, views and sign-off at commit fd84b82, whose changes reach no
-earlier stage. The ECO round now locks every cell that its repairs left
-alone before it legalizes, and still routes every signal net again (run
-record *ECO reroute*). Its figures: setup +8.8 ps, hold +6.4 ps, port
-register skew 31.7 ps, static drop 0.41%, power 39.6 mW.
+applicable). That run started from commit fb87bdb. Before the top's
+sign-off step its checkout moved to commit ec8262e, which changed only the
+pending list (its last row dropped), this README and the run records, so
+every stage and view comes from fb87bdb and both sign-off runs read the
+empty pending list of ec8262e. The run records *Bank input slew and the ECO
+round's fixes* and *Runs* give the way there.
 
-The top `ere` was rebuilt from its floorplan with the M8 spine straps, bank
-views that carry the 320 ps input slew limit of the bank's port buffers,
-and ECO round fixes for the port register moves, the scan enable tree,
-drivers near the slew limit and registers on far clock buffers (commits
-63ab302 to 27f9e3d; run record *Bank input slew and the ECO round's
-fixes*). In its sixth whole `signoff run`, electrical, clocks, drop
-(VDD 1.32%, VSS 1.70%), hold at every corner, LVS and routing passed; one
-setup endpoint missed by 8.1 ps at func SS (in1_valid to a clock gate's
-enable, behind input hold buffers). Commit fb87bdb repairs the top's
-inputs for setup 40 ps late in the ECO round. Its round on the same
-detailed route, at four threads, gave setup +22.6 ps and hold +2.5 ps in
-`signoff run --only slack,electrical,clocks`, and flat timing of both
-levels passed in every mode and corner (setup +14 ps, hold +2 ps), so the
-pending row was dropped and `signoff/pending` is empty. The table below
-still gives the fourth whole run's figures where it names them.
+**RTL freeze** is declared at commit ec8262e. The RTL last changed at
+commit 9688409. From here an RTL change needs a reason from a report, the
+review table or a failing test, written in its commit.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
 (47,703 now, with the twelve-entry FIFO that six banks need for the ingress
@@ -59,42 +43,43 @@ synthesis and the bank count* gives the figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff --only bench`, ere, 163101e |
+| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff run signoff/ere.toml --record` in the clean `make -j2 signoff`, fb87bdb (sign-off steps at ec8262e) |
 | One bank | at least 0.495 updates/cycle | 0.5000 | same |
 | One hot row | at least 0.33 updates/cycle | 0.3333 | same |
-| Bench runs (12) at both levels | pass | pass | same, and ere_bank |
-| Coverage, lines and branches | at least 90% each | top 100% and 99.78%, bank 100% and 100% | `signoff --only coverage`, 3152fc6 |
-| Mutants caught, all modules | at least 26 of 30 | top 29, bank 27 | `signoff --only mutants`, 3152fc6 |
-| Mutants caught, control logic | at least 14 of 20 | top 19, bank 19 | same |
+| Bench runs (12) at both levels | pass | pass | same, and `signoff run signoff/ere_bank.toml` in the same `make` |
+| Coverage, lines and branches | at least 90% each | top 100% and 99.79%, bank 100% and 100% | both sign-off runs of the same `make` |
+| Mutants caught, all modules | at least 85% | top 29 of 30, bank 26 of 30 (survivors read in the run record *Mutants and the bench*) | same |
+| Mutants caught, control logic | at least 70% | top 19 of 20, bank 19 of 20 | same |
 | Protocol models | no error | 6 runs, none | `make model`, 7b36700 |
-| Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency`, 2d4e62d |
+| Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency` in the clean `make -j2 signoff`, fb87bdb (sign-off steps at ec8262e) |
 | Accumulate loop | at most 3 cycles | 3 (3 registers) | same |
-| Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, bd3591a |
+| Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, fb87bdb |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `signoff run signoff/ere_bank.toml --record` in a clean `make -j2 signoff`, fd84b82 (stages to detailed route at c24ddab) |
-| Bank setup and hold at SS, TT and FF with extracted parasitics | not negative | +8.8 ps, +6.4 ps | same |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `signoff run signoff/ere_bank.toml --record` in the clean `make -j2 signoff`, fb87bdb (sign-off steps at ec8262e) |
+| Bank setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +8.8 ps, +6.4 ps | same |
 | Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 31.7 ps | same |
-| Bank static IR drop, its 1% share of 3% | at most 1% | 0.41% | same |
-| Bank DRC and LVS | no class of error beyond a stock block's | pass (0 judged markers) and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
+| Bank static IR drop, its 1% share of 3% | at most 1% | VDD 0.40%, VSS 0.41% | same |
+| Bank DRC and LVS | no class of error beyond a stock block's | pass and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
 | Bank power, workload at TT | none | 39.6 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
-| Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute | `make final-bank` in the same run |
-| Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database in the clean `make -j2 signoff`, fd84b82 |
-| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan` in the same run |
-| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database in the same run |
-| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +76.6 ps | clean `make -j2 signoff`, fd84b82 |
-| Top setup and hold after global route, SS and FF | not negative | +6.4 ps, +8.0 ps, no overflow | same |
+| Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute | `make final-bank` in the same `make` |
+| Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database in the same `make` |
+| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan` in the same `make` |
+| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database in the same `make` |
+| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +114.4 ps | `make place-top` in the same `make` |
+| Top setup and hold after global route, SS and FF | not negative | +5.8 ps, +5.8 ps, no overflow | same |
 | Top detailed route | routed, no violation | 0 violations, and 0 after the ECO round's reroute | same |
-| Top sign-off, whole run | SIGNOFF PASS | fourth run OPEN: 25 passed; hold at FF, port register skew and clock slew, slew, and VSS drop open (see Status) | `signoff run signoff/ere.toml --record` in the same run |
-| Top setup and hold at SS, TT and FF with extracted parasitics | not negative | setup +2.3 ps (func SS), hold -9.7 ps (FF, 4 endpoints) | same; hold open in `signoff/pending` |
-| Top static IR drop, its 2% share of 3% | at most 2% | VDD under 2% (passed), VSS 2.26% | same; VSS open in `signoff/pending` |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/ere.toml --record` in the clean `make -j2 signoff`, fb87bdb (sign-off steps at ec8262e) |
+| Top setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +22.6 ps (func SS), +2.5 ps (FF) | same |
+| Top port registers' clock skew at SS | at most 62.5 ps from the mean | 43.6 ps | same |
+| Top static IR drop, its 2% share of 3% | at most 2% | VDD 1.32%, VSS 1.70%, banks at their own run's power | same |
 | Top DRC and LVS | no class of error beyond a stock block's | pass and pass (traced, since the kit has no LVS deck) | same |
-| Top power, workload at TT | none | 250.1 mW, each bank at its own run's 39.6 mW | same |
-| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +2 ps (func SS); hold -15 ps (func FF, 45 endpoints, ingress ports to the moved input registers) | `make check-flat` in the same run; open in `signoff/pending` |
-| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.24% (bank 0.37%) | `check_cells.py` on both final databases in the same run |
-| Floorplan and scan targets, final | every item | bank 28 and top 25 items, none failed | `check_floorplan.tcl` on both final databases in the same run |
-| Top outline | about 1.6:1, channels at most 12 um | 475.2 x 287.3 um (1.65), 11.52 um | `make place-top`, db9c921 |
-| Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels, db9c921 |
-| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan` in the same run |
+| Top power, workload at TT | none | 250.3 mW, each bank at its own run's 39.6 mW | same |
+| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +14 ps (func SS), hold +2 ps (func FF) | `make check-flat` in the same `make` |
+| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.20% (bank 0.37%) | `check_cells.py` on both final databases in the same `make` |
+| Floorplan and scan targets, final | every item | bank 28 and top 25 items, none failed | `check_floorplan.tcl` on both final databases in the same `make` |
+| Top outline | about 1.6:1, channels at most 12 um | 475.2 x 287.3 um (1.65), 11.52 um | same |
+| Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels in a clean `make ci`, fb87bdb |
+| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan` in the same `make` |
 
 The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
@@ -114,7 +99,11 @@ route, because it extracts the routed database in the same session, and
 extraction drops the router's patches from the wires that an incremental
 reroute would keep (run record *ECO reroute*); the bank's simulation checks read a flag of the bank module by an upward
 name reference, which every simulator used here accepts; the top's unit tests that ran against a behavioural stand-in of the
-bank are not kept, because the project carries no stand-in.
+bank are not kept, because the project carries no stand-in; the top's
+hold margin is thin (+2.5 ps at FF in sign-off, +2 ps in flat timing); and
+the input budgets count from a register that sign-off picks again on the
+rerouted design, which the ECO round covers only by repairing the top's
+inputs 40 ps early for hold and 40 ps late for setup.
 
 ## Building and testing
 
@@ -134,8 +123,8 @@ netlists, the bank through placement with `signoff run --early` on its placed
 database, `--early` on the top's synthesized netlist, the floorplan and scan
 target check, the latency and loop check, and the bad-input tests of the
 project's own checks. A clean run took 35 minutes on this machine before
-coverage joined it (commit bd3591a), and 32 minutes with it (commit
-23605fd). Other targets:
+coverage joined it (commit bd3591a), and 29 minutes with it (commit
+fb87bdb). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -146,6 +135,6 @@ coverage joined it (commit bd3591a), and 32 minutes with it (commit
 | `make final-bank final-top` | clock tree, routing, ECO, final database, DEF, netlist, SPEF and GDS |
 | `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
-| `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It ran through from an empty build folder in about 6 hours 15 minutes on this machine at eight threads (commit fd84b82, the bank's stages to detailed route at c24ddab, whose later changes reach none of them): the bank to its GDS and views about 2 hours (detailed route 46 minutes, ECO round 52), the top's floorplan to global route 10 minutes, detailed route 90, ECO round 115, its sign-off run 39, and the bank's sign-off run 13 beside the top's layout. It ends with a failure while `check-flat` fails |
+| `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It ran through from an empty build folder in 4 hours 51 minutes on this machine at eight threads (commit fb87bdb, sign-off steps at ec8262e), and every step passed: the bank to its GDS and views 1 hour 48 minutes (detailed route 43 minutes, ECO round 47), the top's floorplan to global route 15 minutes, detailed route 62, ECO round 70, its sign-off run 36 with the own checks beside it, and the bank's sign-off run 16 beside the top's layout |
 
 `build/` holds every product and is not committed.
