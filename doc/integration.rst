@@ -73,9 +73,28 @@ flop has only an inverted output. The six reset-synchronizer flops are not in
 any chain; in shift the reset ports act directly on the logic. Clock gates
 open when ``scan_en`` is high.
 
-What is not yet delivered
--------------------------
+Hand-off views
+--------------
 
-The block is not signed off. The hand-off views (GDS, LEF, Liberty per
-corner, netlists, SPEF and SDC) are not built yet, because neither level has
-been routed. The README lists what is closed and open.
+Both levels are signed off, and ``make`` builds every view from a clean
+checkout. The top's views describe the whole block, banks included.
+
+====================  ====================================  ==========================================
+View                  Top                                   Bank
+====================  ====================================  ==========================================
+GDS                   ``build/ere/pnr/final.gds``           ``build/ere_bank/pnr/final.gds``
+LEF abstract          ``build/ere/views/ere.lef``           ``build/ere_bank/views/ere_bank.lef``
+Liberty, SS TT FF     ``build/ere/views/ere_*.lib``         ``build/ere_bank/views/ere_bank_*.lib``
+Netlist               ``build/ere/pnr/final.v``             ``build/ere_bank/pnr/final.v``
+SPEF                  ``build/ere/pnr/final.spef``          ``build/ere_bank/pnr/final.spef``
+SDC                   ``constraints/ere_func.sdc``,         ``constraints/ere_bank_func.sdc``,
+                      ``ere_shift.sdc``                     ``ere_bank_shift.sdc``
+====================  ====================================  ==========================================
+
+``make final-top`` gives the top's GDS, netlist and SPEF, and
+``make abstract-top`` its LEF and Liberty. Each Liberty view is written in a
+session with only its own corner loaded, from the functional SDC without
+``set_driving_cell``, and carries no clock source latency, so the chip's
+tree supplies it. Every input carries the 320 ps slew limit of the port
+buffer that it enters. The SRAM's Liberty is typical-only, so every arc
+through an SRAM is an estimate.

@@ -41,7 +41,7 @@ BANK_SDC := constraints/ere_bank_func.sdc constraints/ere_common.sdc
 TOP_SDC := constraints/ere_func.sdc constraints/ere_common.sdc constraints/ere_crossings.sdc constraints/ere_chains.sdc
 
 .PHONY: place-bank place-top floorplan-bank scan-bank pdn-bank floorplan-top scan-top pdn-top \
-  abstract-bank report-bank report-top check-floorplan check-floorplan-bank check-floorplan-top \
+  abstract-bank abstract-top report-bank report-top check-floorplan check-floorplan-bank check-floorplan-top \
   test-check-floorplan
 
 floorplan-bank: $(BANK_PNR)/1_floorplan.odb
@@ -174,6 +174,22 @@ $(BANK_VIEW_FILES) &: $(BANK_VIEWS)/abstract.sha256 | $(BANK_PNR)/final.odb
 	$(foreach corner,slow typical fast,$(call run_stage,$(BANK_PNR),$(BANK_SETTINGS) \
 	  TYPICAL_LIBS="$(call flow_libs,ere_bank,TT) $(NLDM)/fakeram7_256x34.lib" \
 	  SDC_FILE=$(BANK_VIEWS)/sdc/ere_bank_func.sdc VIEWS_DIR=$(BANK_VIEWS) VIEW_CORNER=$(corner),flow/scripts/abstract.tcl,abstract_$(corner))$(newline))
+
+# Top abstract for chip integration, written the same way from the routed top
+TOP_VIEWS := build/ere/views
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/ere,.lef _slow.lib _typical.lib _fast.lib)
+abstract-top: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/abstract.sha256: $(TOP_PNR)/final.sha256 content-stamp-force
+	$(call content_stamp,$< flow/scripts/abstract.tcl $(TOP_SDC) $(BANK_VIEWS)/ere_bank_typical.lib,)
+
+$(TOP_VIEW_FILES) &: $(TOP_VIEWS)/abstract.sha256 | $(TOP_PNR)/final.odb
+	@mkdir -p $(TOP_VIEWS)/sdc
+	sed '/set_driving_cell/d' constraints/ere_common.sdc > $(TOP_VIEWS)/sdc/ere_common.sdc
+	cp $(filter-out constraints/ere_common.sdc,$(TOP_SDC)) $(TOP_VIEWS)/sdc/
+	$(foreach corner,slow typical fast,$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS) \
+	  TYPICAL_LIBS="$(call flow_libs,ere,TT) $(BANK_VIEWS)/ere_bank_typical.lib" \
+	  SDC_FILE=$(TOP_VIEWS)/sdc/ere_func.sdc VIEWS_DIR=$(TOP_VIEWS) VIEW_CORNER=$(corner),flow/scripts/abstract.tcl,abstract_$(corner))$(newline))
 
 # Reports of the placed database: timing at the slow corner, congestion, pictures
 report-bank: $(BANK_PNR)/4_place.odb

@@ -134,6 +134,7 @@ fb87bdb). Other targets:
 | `make place-bank place-top` | floorplan, scan, power grid and placement |
 | `make final-bank final-top` | clock tree, routing, ECO, final database, DEF, netlist, SPEF and GDS |
 | `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
+| `make abstract-top` | the top's LEF and timing views for chip integration, written the same way (run on the release run's final database, about two minutes, outside `make signoff`) |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
 | `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It ran through from an empty build folder in 4 hours 51 minutes on this machine at eight threads (commit fb87bdb, sign-off steps at ec8262e), and every step passed: the bank to its GDS and views 1 hour 48 minutes (detailed route 43 minutes, ECO round 47), the top's floorplan to global route 15 minutes, detailed route 62, ECO round 70, its sign-off run 36 with the own checks beside it, and the bank's sign-off run 16 beside the top's layout |
 
