@@ -27,8 +27,9 @@ outside the work tree the lock has nothing to compare, so it reads not
 applicable). That run started from commit fb87bdb. Before the top's
 sign-off step its checkout moved to commit ec8262e, which changed only the
 pending list (its last row dropped), this README and the run records, so
-every stage and view comes from fb87bdb and both sign-off runs read the
-empty pending list of ec8262e. The run records *Bank input slew and the ECO
+every stage and view comes from fb87bdb. The bank's sign-off ran at
+fb87bdb, whose pending list held only a row of the top, and the top's
+read the empty list of ec8262e. The run records *Bank input slew and the ECO
 round's fixes* and *Runs* give the way there.
 
 **RTL freeze** is declared at commit ec8262e. The RTL last changed at
@@ -43,7 +44,7 @@ synthesis and the bank count* gives the figures.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff run signoff/ere.toml --record` in the clean `make -j2 signoff`, fb87bdb (sign-off steps at ec8262e) |
+| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff run signoff/ere.toml --record` in the clean `make -j2 signoff`, fb87bdb (the top's sign-off steps at ec8262e) |
 | One bank | at least 0.495 updates/cycle | 0.5000 | same |
 | One hot row | at least 0.33 updates/cycle | 0.3333 | same |
 | Bench runs (12) at both levels | pass | pass | same, and `signoff run signoff/ere_bank.toml` in the same `make` |
@@ -51,11 +52,11 @@ synthesis and the bank count* gives the figures.
 | Mutants caught, all modules | at least 85% | top 29 of 30, bank 26 of 30 (survivors read in the run record *Mutants and the bench*) | same |
 | Mutants caught, control logic | at least 70% | top 19 of 20, bank 19 of 20 | same |
 | Protocol models | no error | 6 runs, none | `make model`, 7b36700 |
-| Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency` in the clean `make -j2 signoff`, fb87bdb (sign-off steps at ec8262e) |
+| Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency` in the clean `make -j2 signoff`, fb87bdb (the top's sign-off steps at ec8262e) |
 | Accumulate loop | at most 3 cycles | 3 (3 registers) | same |
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, fb87bdb |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `signoff run signoff/ere_bank.toml --record` in the clean `make -j2 signoff`, fb87bdb (sign-off steps at ec8262e) |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `signoff run signoff/ere_bank.toml --record` in the clean `make -j2 signoff`, fb87bdb (the top's sign-off steps at ec8262e) |
 | Bank setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +8.8 ps, +6.4 ps | same |
 | Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 31.7 ps | same |
 | Bank static IR drop, its 1% share of 3% | at most 1% | VDD 0.40%, VSS 0.41% | same |
@@ -68,7 +69,7 @@ synthesis and the bank count* gives the figures.
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +114.4 ps | `make place-top` in the same `make` |
 | Top setup and hold after global route, SS and FF | not negative | +5.8 ps, +5.8 ps, no overflow | same |
 | Top detailed route | routed, no violation | 0 violations, and 0 after the ECO round's reroute | same |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/ere.toml --record` in the clean `make -j2 signoff`, fb87bdb (sign-off steps at ec8262e) |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/ere.toml --record` in the clean `make -j2 signoff`, fb87bdb (the top's sign-off steps at ec8262e) |
 | Top setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +22.6 ps (func SS), +2.5 ps (FF) | same |
 | Top port registers' clock skew at SS | at most 62.5 ps from the mean | 43.6 ps | same |
 | Top static IR drop, its 2% share of 3% | at most 2% | VDD 1.32%, VSS 1.70%, banks at their own run's power | same |
@@ -136,6 +137,6 @@ fb87bdb). Other targets:
 | `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
 | `make abstract-top` | the top's LEF and timing views for chip integration, written the same way (run on the release run's final database, about two minutes, outside `make signoff`) |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
-| `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It ran through from an empty build folder in 4 hours 51 minutes on this machine at eight threads (commit fb87bdb, sign-off steps at ec8262e), and every step passed: the bank to its GDS and views 1 hour 48 minutes (detailed route 43 minutes, ECO round 47), the top's floorplan to global route 15 minutes, detailed route 62, ECO round 70, its sign-off run 36 with the own checks beside it, and the bank's sign-off run 16 beside the top's layout |
+| `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It ran through from an empty build folder in 4 hours 51 minutes on this machine at eight threads (commit fb87bdb, the top's sign-off steps at ec8262e), and every step passed: the bank to its GDS and views 1 hour 48 minutes (detailed route 43 minutes, ECO round 47), the top's floorplan to global route 15 minutes, detailed route 62, ECO round 70, its sign-off run 36 with the own checks beside it, and the bank's sign-off run 16 beside the top's layout |
 
 `build/` holds every product and is not committed.
