@@ -55,19 +55,19 @@ The bank's area comes from its synthesized netlist. Scan adds the difference
 between each flop and its ``SDFHx`` twin, and we allow 12% more for the clock
 tree, hold buffers and repair, which is the middle of what such blocks grew
 on ASAP7. At 54% utilization (cells and taps over the core less the SRAMs)
-the synthesis gives:
+the synthesis gives (floorplan log of the clean build of commit fb87bdb):
 
 ================================  ===============
 Figure                            Value
 ================================  ===============
-Cells, synthesized                48,733
-Cell area, synthesized            6,158 um2
-Flops                             7,280
-Area added by scan                531 um2
-Expected final cell area          7,491 um2
-Core area less SRAMs at 54%       13,872 um2
+Cells, synthesized                47,703
+Cell area, synthesized            5,999 um2
+Flops                             7,024
+Area added by scan                512 um2
+Expected final cell area          7,293 um2
+Core area less SRAMs at 54%       13,505 um2
 Nine SRAMs                        3,376 um2
-Core area                         17,248 um2
+Core area                         16,881 um2
 ================================  ===============
 
 The nine SRAMs stand in one row along the south edge of the core. With a 5 um
@@ -76,9 +76,13 @@ pin channel for each facing pair and one for the key SRAM, the row needs
 three columns of banks with 11.52 um channels around a spine of about 60 um.
 A bank as narrow as its SRAM row would be 164 um high and give the top a
 ratio of 0.89, so the width is raised on the 1.728 um grid until the top
-reaches 1.6:1. The result is a bank of 150.336 x 116.640 um, whose core
-leaves 0.54 um at the north and south edges so that the outer rails stay
-inside the die.
+reaches 1.6:1. The result is a bank of 150.336 x 114.480 um (17,210 um2),
+whose core leaves 0.54 um at the north and south edges so that the outer
+rails stay inside the die.
+
+The outline was frozen with the RTL. The specification's limits for the bank
+hold its die to at most 17,400 um2, and each sign-off run judges that as a
+goal (``die_area_um2``), so a netlist that grows the bank shows there first.
 
 The cell area came out more than a third above the 5,450 um2 of the plan,
 and six banks in three columns need a wider bank than eight in four, so the
@@ -200,7 +204,8 @@ Scan
 
 Every flop is swapped to the ``SDFHx`` scan flop of its drive and flavour,
 which has the pins of the ``DFFHQN`` flop that synthesis maps to, ``SE`` and
-``SI`` besides, and like it only ``QN``. The chains therefore invert. Every
+``SI`` besides, and like it only ``QN``. Every stage of a chain therefore
+inverts, and a chain of an odd number of flops inverts end to end. Every
 clock gate's ``SE`` is on ``scan_en``. After global placement the flops are
 stitched into four chains of equal length: the bank is cut into four
 vertical strips with the same number of flops, and each chain runs down the
@@ -243,12 +248,13 @@ height, and we plan to fill 55% of them, so each band beside the keep-out is
 ================================  =====================================
 Figure                            Value
 ================================  =====================================
-Bank                              150.336 x 116.640 um
+Bank                              150.336 x 114.480 um
 Channel between banks             11.52 um
 Spine                             58.32 um
 Width                             3 x 150.336 + 2 x 11.52, to 475.200 um
-Height                            2 x 116.640 + 58.32 = 291.600 um
-Ratio                             1.63
+Height                            2 x 114.480 + 58.32 = 287.280 um
+Ratio                             1.65
+Area                              136,515 um2
 ================================  =====================================
 
 The channel is the widest multiple of 0.576 um below 12 um, so that every
@@ -257,6 +263,9 @@ bank stays on the M5 and M7 track grids. The width is rounded up to the
 channels and that strip hold no rows, since rows under 14 um would get no
 tap, and the channels carry the south pins' wiring to the spine. The top's
 own logic fills about 12% of the spine.
+
+As for the bank, the specification's limits hold the top's die to at most
+138,000 um2 from RTL freeze on, as a sign-off goal on ``die_area_um2``.
 
 Banks and keep-out
 ~~~~~~~~~~~~~~~~~~
