@@ -29,14 +29,18 @@ signoff-top: $(TOP_PNR)/final.odb abstract-bank $(TOP_PNR)/bumps.toml
 # records its exit status instead of stopping the rest. Under make -j2 the
 # bank's sign-off runs while the top is laid out.
 STEP_DIR := build/signoff-steps
-STEP_OLD := $(addprefix -o ,$(BANK_PNR)/final.odb $(TOP_PNR)/final.odb $(TOP_PNR)/bumps.toml $(BANK_VIEW_FILES))
+STEP_OLD := $(addprefix -o ,$(BANK_PNR)/final.odb $(TOP_PNR)/final.odb $(TOP_PNR)/bumps.toml $(BANK_VIEW_FILES) \
+  $(TOP_VIEW_FILES) $(CELLS_DIR)/approved.txt)
 BANK_STEPS := signoff-bank
-TOP_STEPS := signoff-top check-cells-final check-floorplan-final check-scan check-flat
+TOP_STEPS := signoff-top check-cells-final check-floorplan-final check-scan check-flat count-cells handoff
 SIGNOFF_STEPS := $(BANK_STEPS) check-latency $(TOP_STEPS)
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
 $(addprefix step-,$(BANK_STEPS)): final-bank
 $(addprefix step-,$(TOP_STEPS)): final-bank abstract-bank final-top $(TOP_PNR)/bumps.toml
+
+# The hand-off takes the parasitics that both sign-off runs extracted
+step-handoff: step-signoff-bank step-signoff-top abstract-top
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	@mkdir -p $(STEP_DIR)
 	@echo "== $* started $$(date -u +%H:%M), log $(STEP_DIR)/$*.log"
@@ -50,3 +54,15 @@ signoff: $(addprefix step-,$(SIGNOFF_STEPS))
 	  test "$$(cat $(STEP_DIR)/$$step.status)" = 0 || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+# Release bars at both levels, on the build of a finished make signoff. Each
+# run has a folder of its own, so the recorded runs that the top's levels
+# check and the hand-off read stay as they are.
+.PHONY: release release-bank release-top
+release: release-bank release-top
+
+release-bank:
+	signoff run signoff/ere_bank.toml -j $(SIGNOFF_RUN_JOBS) --release --out build/signoff/release-ere_bank
+
+release-top:
+	signoff run signoff/ere.toml -j $(SIGNOFF_RUN_JOBS) --release --out build/signoff/release-ere

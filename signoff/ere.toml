@@ -59,7 +59,7 @@ reason = "acknowledge level, interrupt level and the core's synchronized reset, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs*read_data", "u_core_regs*read_error"]
-reason = "held stable while the acknowledge is raised; the APB side takes them only once the acknowledge has passed u_acknowledge_sync"
+reason = "held stable while the acknowledge is raised; the APB side takes them only once the acknowledge has passed u_acknowledge_sync. A core reset may replace them as the core leaves it, so the interface asks for a core reset longer than the two apb_clk cycles of that capture window"
 
 # APB address
 [[allow]]
@@ -83,3 +83,9 @@ reason = "A squash comes only from a stored word with bad parity, and no write r
 [[rebuilt]]
 committed = "signoff/ere_bumps.toml"
 built = "build/ere/pnr/bumps.toml"
+
+# The approved cell list is a deliverable, so the committed copy is held to
+# the one that the cell-list script derives from the installed kit
+[[rebuilt]]
+committed = "flow/cells/approved.txt"
+built = "build/cells/approved.txt"

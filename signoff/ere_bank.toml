@@ -61,3 +61,9 @@ reason = "scan flops, the four chains and the clock gates' test enables are adde
 module = "ere_bank_protect"
 text = ["end else if (|uncorrectable) begin"]
 reason = "A squash comes only from a stored word with bad parity, and no write reaches that word before the recovery scan reads it again, so the scan always finds a bad word."
+
+# The approved cell list is a deliverable, so the committed copy is held to
+# the one that the cell-list script derives from the installed kit
+[[rebuilt]]
+committed = "flow/cells/approved.txt"
+built = "build/cells/approved.txt"

@@ -31,6 +31,81 @@ set model_file [open $views/${design}_$corner.lib w]
 puts -nonewline $model_file $limited
 close $model_file
 puts "abstract: input slew limit of 320 ps on [regexp -all {max_transition : 320;} $limited] pins and buses"
+
+# LEF, once for all corners
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # Keep-outs. The bloated abstract covers the whole outline on every layer,
+  # so the die could not place its monitor in the keep-out. A hard placement
+  # blockage with routing blockages over it is opened again on those routing
+  # layers and on the implant layers, and stays covered above them, where the
+  # grid's straps pass.
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set layers {}
+    foreach obstruction [$block getObstructions] {
+      set cover [$obstruction getBBox]
+      if {[list [$cover xMin] [$cover yMin] [$cover xMax] [$cover yMax]] eq $area} {
+        lappend layers [[$cover getTechLayer] getName]
+      }
+    }
+    if {[llength $layers] > 0} {
+      lappend keepouts [list [lmap value $area {expr {double($value) / $micron}}] $layers]
+    }
+  }
+
+  set lef_file [open $views/$design.lef]
+  set lines [split [read $lef_file] "\n"]
+  close $lef_file
+  set implants {LVTN LVTP RVTN RVTP SLVTN SLVTP}
+  set edited {}
+  set layer ""
+  set opened 0
+  foreach line $lines {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      lappend edited $line
+      continue
+    }
+    if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+      lappend edited $line
+      continue
+    }
+    set pieces [list [list $x0 $y0 $x1 $y1]]
+    foreach keepout $keepouts {
+      lassign $keepout area layers
+      if {$layer ni $layers && $layer ni $implants} {
+        continue
+      }
+      lassign $area kx0 ky0 kx1 ky1
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if {$px1 <= $kx0 || $px0 >= $kx1 || $py1 <= $ky0 || $py0 >= $ky1} {
+          lappend kept $piece
+          continue
+        }
+        incr opened
+        if {$py0 < $ky0} { lappend kept [list $px0 $py0 $px1 $ky0] }
+        if {$py1 > $ky1} { lappend kept [list $px0 $ky1 $px1 $py1] }
+        if {$px0 < $kx0} { lappend kept [list $px0 [expr {max($py0, $ky0)}] $kx0 [expr {min($py1, $ky1)}]] }
+        if {$px1 > $kx1} { lappend kept [list $kx1 [expr {max($py0, $ky0)}] $px1 [expr {min($py1, $ky1)}]] }
+      }
+      set pieces $kept
+    }
+    foreach piece $pieces {
+      lappend edited "${indent}RECT  [join $piece { }] ;"
+    }
+  }
+  set lef_file [open $views/$design.lef w]
+  puts -nonewline $lef_file [join $edited "\n"]
+  close $lef_file
+  puts "abstract: [llength $keepouts] keep-outs left open, $opened obstruction rectangles split"
 }

@@ -117,8 +117,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's pytest cases, the lane and bank unit benches, the
-four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`
+It runs the model's pytest cases, the lane, bank and register unit benches,
+the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the approved-cell and SLVT checks on both synthesized
 netlists, the bank through placement with `signoff run --early` on its placed
 database, `--early` on the top's synthesized netlist, the floorplan and scan
@@ -135,7 +135,10 @@ fb87bdb). Other targets:
 | `make place-bank place-top` | floorplan, scan, power grid and placement |
 | `make final-bank final-top` | clock tree, routing, ECO, final database, DEF, netlist, SPEF and GDS |
 | `make abstract-bank` | the bank's LEF and its timing views at SS, TT and FF, one corner a session |
-| `make abstract-top` | the top's LEF and timing views for chip integration, written the same way (run on the release run's final database, about two minutes, outside `make signoff`) |
+| `make abstract-top` | the top's LEF and timing views for chip integration, written the same way, with the keep-out left open on M1 to M7 |
+| `make count-cells` | each final database's instances by class, as placed |
+| `make handoff` | every hand-off view of both levels in `build/handoff`, with a list of files, sizes, checksums and the commit (after both sign-off runs) |
+| `make release` | `signoff run --release` at both levels on a finished `make signoff` |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
 | `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It ran through from an empty build folder in 4 hours 51 minutes on this machine at eight threads (commit fb87bdb, the top's sign-off steps at ec8262e), and every step passed: the bank to its GDS and views 1 hour 48 minutes (detailed route 43 minutes, ECO round 47), the top's floorplan to global route 15 minutes, detailed route 62, ECO round 70, its sign-off run 36 with the own checks beside it, and the bank's sign-off run 16 beside the top's layout |
 
