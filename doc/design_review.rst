@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
-plan added DR-11 to DR-14. Each row gives the failing case, its severity, the
+plan added DR-11 to DR-14, and verification after RTL freeze added DR-15 and
+DR-16, which changed the interface and not the RTL. Each row gives the failing case, its severity, the
 fix, and the test or run that covers it. A row is open until its test or run
 exists and passes; the status column says which runs have been seen to pass,
 and in which commit.
@@ -174,3 +175,31 @@ and in which commit.
      - Bench run ``errors``: an error in a row that a flush drains; the row
        leaves corrected and every row is drained. The bank pipeline model.
      - passes, ``signoff --only bench`` at 314d2ea; ``make model``
+   * - DR-15
+     - medium
+     - A two-cycle core reset whose first edge misses the fall gives the core
+       one reset edge, and the banks, reset two edges later, show stale
+       outputs for a cycle. A core reset shorter than two ``apb_clk`` cycles
+       can also replace a core-side answer while the APB side takes it,
+       since that data crosses without its own synchronizer.
+     - The interface asks for ``core_rst_n`` low for at least 18
+       ``core_clk`` cycles and for ``apb_rst_n`` and ``eg_rst_n`` for two
+       cycles of their clocks, each allowing for a lost first edge, and the
+       adapter discards beats at the first three edges of a link reset.
+     - Bench run ``resets``: each reset at its minimum and one edge shorter,
+       in mid-traffic, with an access in the first cycle after it. The APB
+       capture window is an analysis, since simulation has no metastability.
+     - passes, ``signoff --only bench,coverage,mutants``, working tree of the
+       commit that added this row
+   * - DR-16
+     - low
+     - The interface said a word that fails parity alone in its block is
+       corrected, but when its block is lost, the second pass empties every
+       row that fails parity, including a word upset during the recovery.
+     - The interface states how an upset during a recovery is judged, by
+       when the recovery reads it.
+     - The bank unit bench: upsets written into the SRAM model during the
+       recovery scan and during the second pass, before and after the pass
+       reads them.
+     - passes, ``make test-bank``, working tree of the commit that added this
+       row

@@ -10,12 +10,12 @@ engine is described in *Embedding-gradient reduce engine: specification*.
 Parameters
 ----------
 
-================  =======  ===========================================================
-Parameter         Default  Meaning
-================  =======  ===========================================================
-``BANKS``         8        number of bank partitions, 6 to 8
-``EGRESS_CREDITS`` 16      credits held by the egress port after a link reset
-================  =======  ===========================================================
+==================  =======  ===========================================================
+Parameter           Default  Meaning
+==================  =======  ===========================================================
+``BANKS``           8        number of bank partitions, 6 to 8
+``EGRESS_CREDITS``  16       credits held by the egress port after a link reset
+==================  =======  ===========================================================
 
 Top-level ports
 ---------------
@@ -140,37 +140,60 @@ Resets
 
 Each reset port is synchronized to its own clock before it is used. The
 synchronized reset changes at the second rising edge after the port changes,
-for assertion and release alike. From that edge the ports of the domain are
-closed, and the logic is reset at the edges that follow. The same signal
-resets the logic and closes the ports, so a port never takes a transfer into
-logic that is in reset. A transfer taken at the first or second edge after
-the port falls belongs to the logic before the reset, and a core reset then
-discards it.
+for assertion and release alike, or at the third if the port changes so close
+to the first edge that this edge misses it. From that edge the ports of the
+domain are closed, and the logic is reset at the edges that follow. The same
+signal resets the logic and closes the ports, so a port never takes a transfer
+into logic that is in reset. A transfer taken before the synchronized reset
+falls belongs to the logic before the reset, and a core reset then discards
+it.
 
-=============  ===========  ===================================================================
-Reset          Clock        Effect of this reset alone
-=============  ===========  ===================================================================
-``core_rst_n`` ``core_clk`` Discards every sum and every update in flight, including rows in the
-                            staging queue. Returns the owner map, ``OWNER_SHIFT``, bank enables,
-                            error counters, error log, interrupt status and injection to their
-                            reset values. ``inN_ready`` and ``eg_valid`` are low during the reset;
-                            after it every bank initializes (about 260 cycles) and then ingress
-                            opens. APB accesses to core-side registers end with ``apb_pslverr``
-                            until the core has left reset. The egress credit count is kept.
-``apb_rst_n``  ``apb_clk``  Clears the APB-side registers and abandons an access in flight.
-                            ``apb_pready`` is low until the APB logic has left reset. The core
-                            keeps running, and core-side registers keep their values.
-``eg_rst_n``   ``core_clk`` Sets the credit count to ``EGRESS_CREDITS`` and holds ``eg_valid``
-                            low while it lasts. Rows wait in the staging queue and are not lost.
-=============  ===========  ===================================================================
+==============  ============  ===================================================================
+Reset           Clock         Effect of this reset alone
+==============  ============  ===================================================================
+``core_rst_n``  ``core_clk``  Discards every sum and every update in flight, including rows in the
+                              staging queue. Returns the owner map, ``OWNER_SHIFT``, bank enables,
+                              error counters, error log, interrupt status and injection to their
+                              reset values. ``inN_ready`` and ``eg_valid`` are low during the reset;
+                              after it every bank initializes (about 260 cycles) and then ingress
+                              opens. APB accesses to core-side registers end with ``apb_pslverr``
+                              until the core has left reset. The egress credit count is kept.
+``apb_rst_n``   ``apb_clk``   Clears the APB-side registers and abandons an access in flight.
+                              ``apb_pready`` is low until the APB logic has left reset. The core
+                              keeps running, and core-side registers keep their values.
+``eg_rst_n``    ``core_clk``  Sets the credit count to ``EGRESS_CREDITS`` and holds ``eg_valid``
+                              low while it lasts. Rows wait in the staging queue and are not lost.
+==============  ============  ===================================================================
 
-Each reset port must stay low for at least two cycles of its clock. The
-adapter must discard beats that it sees at the first two edges after it
+Each reset port must stay low for at least the time below.
+
+==============  ========================
+Reset           Minimum low time
+==============  ========================
+``core_rst_n``  18 ``core_clk`` cycles
+``apb_rst_n``   2 ``apb_clk`` cycles
+``eg_rst_n``    2 ``core_clk`` cycles
+==============  ========================
+
+Every width allows for the first edge missing the fall, so the logic can be
+reset at one edge fewer than the width. One edge resets the APB and link
+logic fully. The banks take the core reset two edges after the rest of the
+core, which ignores their outputs only while its own reset lasts, so the core
+logic needs two reset edges. The core reset must also outlast the two ``apb_clk``
+cycles in which the APB side can still take a core-side answer that it saw
+before the reset, because the core replaces that answer with an error as it
+leaves reset. With one ``core_clk`` cycle for a lost edge and one for the
+capture window, that is two ``apb_clk`` cycles and two ``core_clk`` cycles,
+or 18 ``core_clk`` cycles at the nominal clocks.
+
+The adapter must discard beats that it sees at the first three edges after it
 asserts ``eg_rst_n``, since they were sent before the engine saw the reset.
+Only the first two can carry a beat unless the first edge misses the fall.
 
-A core-side access in flight when the core enters reset ends with
-``apb_pslverr``; a write in it may or may not have taken effect, and is then
-undone by the reset in any case.
+A core-side access that the core has not answered when it enters reset ends
+with ``apb_pslverr``, and one that it answered just before can end with that
+answer. A write in it may or may not have taken effect, and is then undone by
+the reset in any case.
 
 In scan shift (``scan_en`` high) every reset synchronizer is bypassed, so the
 reset ports act directly on the logic.
@@ -243,7 +266,8 @@ Bits not named below read as zero and ignore writes.
 ``IRQ_STATUS``
    Bit 0 ``CORRECTED``: a word was corrected. Bit 1 ``LOST``: a row was lost
    to an uncorrectable error. Bit 2 ``FLUSH_DONE``: a flush completed. Each
-   bit is set by its event and cleared by writing 1.
+   bit is set by its event and cleared by writing 1. An event in the cycle
+   in which a write of 1 takes effect wins, so the bit stays set.
 
 ``IRQ_ENABLE``
    The same bits; a set bit lets its status bit raise ``apb_irq``.
@@ -256,11 +280,19 @@ Bits not named below read as zero and ignore writes.
    Bits 15:0: rows lost since the last clear, held at ``0xFFFF``. Any write
    clears it.
 
+Both counters take every event of every bank, several in one cycle where
+banks report together, and a count that would pass ``0xFFFF`` stops there.
+Events in the cycle in which a clearing write takes effect are counted after
+the clear, so the counter then reads their number. Each event sets its
+``IRQ_STATUS`` bit whether or not its counter is held.
+
 ``ERR_LOG``
    The first error event since the last clear. Bit 31 ``VALID``, bit 30
    ``LOST`` (1 for a lost row, 0 for a corrected word), bits 26:24 the bank,
    bits 19:16 the SRAM (0 the key SRAM, 1 to 8 lanes 0 to 7), bits 7:0 the
-   bucket. Any write clears it.
+   bucket. Any write clears it. Where banks report in one cycle, the
+   lowest-numbered bank is logged, and an event in the cycle of the clear is
+   logged after it.
 
 ``INJECT``
    Bit 31 ``ARM``, bits 26:24 the bank, bits 19:16 the SRAM, bits 5:0 the bit
@@ -308,6 +340,17 @@ two or more words of one block of one SRAM fail, each row that holds a failing
 word is lost: it is written empty, its updates are gone, and ``ERR_LOST``
 counts it. An even number of flipped bits in one word is not detected.
 
+A failing word is found when an update reads it. The bank then rereads the
+block in all nine SRAMs and decides from that scan, SRAM by SRAM, whether to
+correct or to lose. A word whose upset lands during the scan counts with the
+others if the scan has not yet read it. When a block is lost, a second pass
+writes empty every row whose word fails parity at that pass, including a
+word upset after the scan, and rebuilds the check bits from what the block
+then holds, leaving the emptied rows out. Each such row is counted in
+``ERR_LOST`` and reported. An upset in a word that the scan or the second
+pass has already read stays until an update reads that word, which starts a
+recovery of its own.
+
 Where requests meet
 -------------------
 
@@ -327,6 +370,7 @@ Flush written while a flush runs               Ignored.
 ``OWNER_MAP`` written during traffic           A row takes the entry in force when it enters the staging queue.
                                                The order against rows in flight is free.
 APB access against core reset                  Ends with ``apb_pslverr``; see Resets.
+Upset in a block under recovery                Judged by when the recovery reads it; see Error protection.
 ``eg_credit`` against core reset               Counted; the credit count belongs to the link.
 ``eg_credit`` against link reset               Lost; the count is set to ``EGRESS_CREDITS`` when the reset ends.
 Error in a row that a flush is draining        Corrected first; the row leaves with the corrected sums.

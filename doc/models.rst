@@ -258,7 +258,9 @@ reading was made, and it shows what happened.
      - Clearing it loses a row, which the interface rules out (8 edges).
    * - ``eg_rst_n`` stays low for at least two ``core_clk`` cycles, and the
        adapter discards beats it sees at the first two edges after asserting
-       it.
+       it. The model samples the port cleanly at every edge. Where the first
+       edge misses the fall, the window is one edge longer, which is why
+       *Interface of the reduce engine* asks the adapter for three.
      - A one-cycle pulse, or an adapter that takes those beats, leaves rows
        in its new buffer that the reset count does not know about, so
        credits are created (9 and 10 edges).

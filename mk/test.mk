@@ -2,10 +2,10 @@
 
 SIGNOFF_JOBS := 6
 
-.PHONY: test ci test-model test-lane test-bank test-xprop signoff-function early-bank early-top
+.PHONY: test ci test-model test-lane test-bank test-regs test-xprop signoff-function early-bank early-top
 
 # Quick tests of the sources alone
-test: test-model test-lane test-bank test-xprop signoff-function
+test: test-model test-lane test-bank test-regs test-xprop signoff-function
 
 test-model:
 	python3 -m pytest -q tests/model
@@ -15,6 +15,9 @@ test-lane:
 
 test-bank:
 	SEEDS="1 2 3" sh tests/bank/run.sh
+
+test-regs:
+	SEEDS="1 2 3" sh tests/regs/run.sh
 
 test-xprop:
 	bash tests/xprop/run.sh

@@ -1150,6 +1150,14 @@ module ere_tb;
     short_core_reset();
     apb_then_core_reset();
     scan_reset_bypass();
+
+    core_reset_minimum(CORE_RESET_MIN, 0.37, 0.37, 1'b1, "core reset of the minimum width");
+    core_reset_minimum(CORE_RESET_MIN - 1, 0.05, 0.95, 1'b1, "core reset with its first edge lost");
+    core_reset_minimum(2, 0.05, 0.95, 1'b0, "core reset sampled low twice");
+    link_reset_minimum(LINK_RESET_MIN, 0.37, 0.37, "link reset of the minimum width");
+    link_reset_minimum(LINK_RESET_MIN - 1, 0.05, 0.95, "link reset with its first edge lost");
+    apb_reset_minimum(APB_RESET_MIN, 0.33, 0.33, "APB reset of the minimum width");
+    apb_reset_minimum(APB_RESET_MIN - 1, 0.05, 0.95, "APB reset with its first edge lost");
   endtask
 
   // Link reset while a flush streams rows out, so the egress register holds
@@ -1291,6 +1299,244 @@ module ere_tb;
     u_adapter.eg_rst_n = 1'b1;
     wait_init();
     reg_expect(REG_CREDITS, egress_credits, "CREDITS after the scan-mode reset");
+  endtask
+
+  // Minimum reset widths, in cycles of each port's own clock
+  localparam int CORE_RESET_MIN = 18;
+  localparam int LINK_RESET_MIN = 2;
+  localparam int APB_RESET_MIN = 2;
+
+  longint unsigned last_beat;
+
+  initial begin
+    last_beat = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (eg_valid) begin
+      last_beat = u_scoreboard.cycle;
+    end
+  end
+
+  task automatic expect_traffic(input string phase);
+    if (!in0_valid || !in1_valid || now() > last_beat + 16) begin
+      fail($sformatf("%s: traffic not running as the reset falls (valid %b%b, last beat at cycle %0d)",
+                     phase, in0_valid, in1_valid, last_beat));
+    end
+  endtask
+
+  // Reset pulses. The port falls at a fraction fall of the cycle after an
+  // edge and rises at a fraction rise of the cycle after the last edge that
+  // samples it low, so exactly samples edges see it low. A pulse that falls
+  // at 0.05 and rises at 0.95 is nearly as long as samples + 1 cycles, and
+  // stands in for that width with its first edge lost to metastability.
+  task automatic core_pulse(input int unsigned samples, input real fall, input real rise);
+    @(posedge core_clk);
+    #(core_period * fall);
+    core_rst_n = 1'b0;
+    flush_running = 1'b0;
+    repeat (samples) @(posedge core_clk);
+    #(core_period * rise);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic link_pulse(input int unsigned samples, input real fall, input real rise);
+    @(posedge core_clk);
+    #(core_period * fall);
+    u_adapter.eg_rst_n = 1'b0;
+    repeat (samples) @(posedge core_clk);
+    #(core_period * rise);
+    u_adapter.eg_rst_n = 1'b1;
+  endtask
+
+  task automatic apb_pulse(input int unsigned samples, input real fall, input real rise);
+    @(posedge apb_clk);
+    #(apb_period * fall);
+    u_apb.rst_n = 1'b0;
+    repeat (samples) @(posedge apb_clk);
+    #(apb_period * rise);
+    if (u_apb.busy) begin
+      fail("APB transfer still running at the end of the APB reset");
+    end
+    u_apb.rst_n = 1'b1;
+  endtask
+
+  // Core reset in mid-traffic with changed core-side registers and credits
+  // outstanding, optionally during a core-side read. The streams keep
+  // offering from the first cycle after the release, and the scoreboard
+  // drops its state at the first edge of the reset and fails any update
+  // taken before the banks have initialized.
+  task automatic core_reset_minimum(input int unsigned samples, input real fall, input real rise,
+                                    input logic read_in_flight, input string phase);
+    logic [31:0] data;
+    logic error;
+    logic abandoned;
+    int polls;
+
+    make_pool(2000);
+    push_pool(1200);
+    u_adapter.return_delay = 4;
+    reg_write(REG_OWNER_SHIFT, 32'd3);
+    reg_write(REG_OWNER_MAP + 12'd8, 32'd6);
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    reg_write(REG_BANK_ENABLE, 32'h1);
+    wait_cycles(200);
+
+    if (read_in_flight) begin
+      fork
+        u_apb.transfer(1'b0, REG_OWNER_SHIFT, 32'd0, 1'b0, data, error, abandoned);
+      join_none
+      @(posedge apb_psel);
+      @(posedge apb_clk);
+    end
+    expect_traffic(phase);
+    $display("%s: %0d edges sample core_rst_n low", phase, samples);
+    core_pulse(samples, fall, rise);
+    u_adapter.hold = 1'b1;
+
+    // a read that the core had not answered ends with pslverr
+    if (read_in_flight) begin
+      wait (!u_apb.busy);
+      if (!error || abandoned) begin
+        fail($sformatf("%s: core-side read in flight ended without pslverr", phase));
+      end
+    end
+
+    // core-side access at once: pslverr until the APB side sees the core
+    // running, then the reset values and the credits the adapter holds
+    polls = 0;
+    forever begin
+      reg_access(1'b0, REG_CREDITS, 32'd0, data, error);
+      if (!error) begin
+        break;
+      end
+      polls++;
+      if (polls > 20) begin
+        fail($sformatf("%s: CREDITS still ends with pslverr after the reset", phase));
+        break;
+      end
+    end
+    if (now() >= u_scoreboard.release_cycle + BUCKETS) begin
+      fail($sformatf("%s: CREDITS answered only after ingress could open", phase));
+    end
+    if (data !== 32'(u_adapter.available)) begin
+      fail($sformatf("%s: CREDITS reads %0d after the core reset, the adapter gave %0d", phase, data,
+                     u_adapter.available));
+    end
+    u_adapter.hold = 1'b0;
+    reg_expect(REG_OWNER_SHIFT, 32'd0, $sformatf("%s: OWNER_SHIFT", phase));
+    reg_expect(REG_OWNER_MAP + 12'd8, 32'd2, $sformatf("%s: OWNER_MAP[2]", phase));
+    reg_expect(REG_IRQ_ENABLE, 32'd0, $sformatf("%s: IRQ_ENABLE", phase));
+    reg_expect(REG_BANK_ENABLE, 32'(all_banks), $sformatf("%s: BANK_ENABLE", phase));
+    wait_init();
+    reg_expect(REG_STATUS, 32'h1, $sformatf("%s: STATUS", phase));
+    wait_taken(taken() + 1, 2000, phase);
+    wait_drained(20);
+    flush();
+  endtask
+
+  // Link reset in mid-traffic. The core keeps taking updates through it, the
+  // rows that wait go out once the link is back, and every credit returns.
+  task automatic link_reset_minimum(input int unsigned samples, input real fall, input real rise,
+                                    input string phase);
+    longint unsigned taken_before;
+    int unsigned edges;
+
+    // Credits come back late, so rows are usually waiting in the staging
+    // queue when the link comes back.
+    make_pool(2000);
+    push_pool(1200);
+    u_adapter.return_delay = 24;
+    wait_cycles(300);
+
+    expect_traffic(phase);
+    taken_before = taken();
+    $display("%s: %0d edges sample eg_rst_n low", phase, samples);
+    link_pulse(samples, fall, rise);
+    if (taken() == taken_before) begin
+      fail($sformatf("%s: no update taken during the link reset", phase));
+    end
+
+    // The adapter fails a beat before the third edge after the port rises.
+    // A beat held in the output register leaves at that edge, and a row
+    // from the staging queue one edge later.
+    edges = 0;
+    while (edges < 40) begin
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      edges++;
+      if (eg_valid) begin
+        break;
+      end
+    end
+    $display("%s: first beat at edge %0d after the port rose", phase, edges + 1);
+    if (edges > 8) begin
+      fail($sformatf("%s: no beat by edge %0d after the port rose", phase, edges + 1));
+    end
+
+    wait_drained(20);
+    flush();
+    while (u_adapter.owed() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(8);
+    reg_expect(REG_CREDITS, egress_credits, $sformatf("%s: CREDITS", phase));
+  endtask
+
+  // APB reset in mid-traffic during a core-side read, with a read of ID set
+  // up in the first cycle after the release. The core keeps running and its
+  // registers keep their values, and the next core-side read gets its own
+  // answer.
+  task automatic apb_reset_minimum(input int unsigned samples, input real fall, input real rise,
+                                   input string phase);
+    logic [31:0] data;
+    logic [31:0] first_data;
+    logic error;
+    logic first_error;
+    logic abandoned;
+    logic first_abandoned;
+    longint unsigned taken_before;
+    longint unsigned released;
+
+    make_pool(2000);
+    push_pool(1200);
+    u_adapter.return_delay = 2;
+    reg_write(REG_OWNER_SHIFT, 32'd7);
+    reg_write(REG_OWNER_MAP + 12'd132, 32'd4);
+    wait_cycles(200);
+
+    fork
+      u_apb.transfer(1'b0, REG_OWNER_MAP + 12'd132, 32'd0, 1'b0, data, error, abandoned);
+    join_none
+    @(posedge apb_psel);
+    @(posedge apb_clk);
+    expect_traffic(phase);
+    taken_before = taken();
+    $display("%s: %0d edges sample apb_rst_n low", phase, samples);
+    apb_pulse(samples, fall, rise);
+    released = u_apb.cycle;
+    u_apb.transfer(1'b0, REG_ID, 32'd0, 1'b1, first_data, first_error, first_abandoned);
+    if (first_error || first_abandoned || first_data !== ID_VALUE) begin
+      fail($sformatf("%s: ID in the first cycle after the reset: pslverr %b, data %08h", phase,
+                     first_error, first_data));
+    end
+    if (u_apb.cycle - released != 4) begin
+      fail($sformatf("%s: ID read ended %0d edges after the port rose, expected 4", phase,
+                     u_apb.cycle - released));
+    end
+    if (!abandoned && (error || data !== 32'd4)) begin
+      fail($sformatf("%s: read cut by the reset: pslverr %b, data %08h", phase, error, data));
+    end
+    if (taken() == taken_before) begin
+      fail($sformatf("%s: no update taken during the APB reset", phase));
+    end
+    reg_expect(REG_OWNER_MAP + 12'd128, 32'd0, $sformatf("%s: OWNER_MAP[32]", phase));
+    reg_expect(REG_OWNER_MAP + 12'd132, 32'd4, $sformatf("%s: OWNER_MAP[33]", phase));
+    reg_expect(REG_OWNER_SHIFT, 32'd7, $sformatf("%s: OWNER_SHIFT", phase));
+    wait_drained(20);
+    reg_write(REG_OWNER_SHIFT, 32'd0);
+    reg_write(REG_OWNER_MAP + 12'd132, 32'd1);
+    flush();
   endtask
 
   // Single and double errors placed with INJECT in key and lane words

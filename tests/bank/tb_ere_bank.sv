@@ -309,6 +309,51 @@ module tb_ere_bank;
     endcase
   endfunction
 
+  function automatic void flip_bit(int sram, int address, int bit_index);
+    logic [WORD_BITS-1:0] mask;
+    mask = WORD_BITS'(1) << bit_index;
+    case (sram)
+      0: dut.u_key_sram.u_ram.mem[address] = dut.u_key_sram.u_ram.mem[address] ^ mask;
+      1: dut.gen_lane[0].u_lane_sram.u_ram.mem[address] = dut.gen_lane[0].u_lane_sram.u_ram.mem[address] ^ mask;
+      2: dut.gen_lane[1].u_lane_sram.u_ram.mem[address] = dut.gen_lane[1].u_lane_sram.u_ram.mem[address] ^ mask;
+      3: dut.gen_lane[2].u_lane_sram.u_ram.mem[address] = dut.gen_lane[2].u_lane_sram.u_ram.mem[address] ^ mask;
+      4: dut.gen_lane[3].u_lane_sram.u_ram.mem[address] = dut.gen_lane[3].u_lane_sram.u_ram.mem[address] ^ mask;
+      5: dut.gen_lane[4].u_lane_sram.u_ram.mem[address] = dut.gen_lane[4].u_lane_sram.u_ram.mem[address] ^ mask;
+      6: dut.gen_lane[5].u_lane_sram.u_ram.mem[address] = dut.gen_lane[5].u_lane_sram.u_ram.mem[address] ^ mask;
+      7: dut.gen_lane[6].u_lane_sram.u_ram.mem[address] = dut.gen_lane[6].u_lane_sram.u_ram.mem[address] ^ mask;
+      default: dut.gen_lane[7].u_lane_sram.u_ram.mem[address] = dut.gen_lane[7].u_lane_sram.u_ram.mem[address] ^ mask;
+    endcase
+  endfunction
+
+  function automatic logic word_parity_error(int sram, int address);
+    return (sram == 0) ? key_parity_error(sram_word(sram, address)) : lane_parity_error(sram_word(sram, address));
+  endfunction
+
+  // Upsets during a recovery pass. The injection port flips a bit only in a
+  // word being written, and the pass itself writes nothing that it has yet
+  // to read, so no port access can put an upset into the block while the
+  // pass reads it. The bench flips the bit in the SRAM model instead, at the
+  // negative edge before the SRAMs read the trigger bucket in the given
+  // recovery state. The two state values follow the protect unit's
+  // encoding; a stale value leaves the upset unplaced, which fails.
+  localparam int REC_SCAN = 2;
+  localparam int REC_LOSS = 7;
+
+  logic upset_armed = 1'b0;
+  int   upset_state = 0;
+  int   upset_trigger = 0;
+  int   upset_sram = 0;
+  int   upset_bucket = 0;
+  int   upset_bit = 0;
+
+  always @(negedge core_clk) begin
+    if (upset_armed && (int'(dut.u_protect.state) == upset_state) && dut.sram_ce[0] && !dut.sram_we[0] && (int'(dut.sram_addr) == upset_trigger)) begin
+      flip_bit(upset_sram, upset_bucket, upset_bit);
+      upset_armed = 1'b0;
+      $display("cycle %0d: upset in SRAM %0d, bucket %0d, bit %0d as the pass reads bucket %0d", cycle, upset_sram, upset_bucket, upset_bit, upset_trigger);
+    end
+  end
+
   // Random injections during traffic, one error outstanding at a time. The
   // injected word is found in the SRAM control registers when
   // ctl_inject_done pulses; it is either corrected when read or overwritten
@@ -648,11 +693,68 @@ module tb_ere_bank;
     expected_events.push_back('{lost: lost, sram: 4'(sram), bucket: 8'(bucket)});
   endtask
 
+  task automatic arm_upset(int state, int trigger, int sram, int bucket, int bit_index);
+    upset_state = state;
+    upset_trigger = trigger;
+    upset_sram = sram;
+    upset_bucket = bucket;
+    upset_bit = bit_index;
+    upset_armed = 1'b1;
+  endtask
+
+  task automatic check_upset_placed();
+    if (upset_armed) begin
+      fail($sformatf("upset not placed: no read of bucket %0d in recovery state %0d", upset_trigger, upset_state));
+      upset_armed = 1'b0;
+    end
+  endtask
+
   // Root clock gate
   int gated_edges = 0;
 
   always @(posedge dut.clk) begin
     gated_edges++;
+  end
+
+  // Root gate output, edge by edge. The gate's enable is taken from
+  // registers on core_clk, so the ports at one core edge decide whether the
+  // next edge passes. The gate must stay open through reset and
+  // initialization and while ctl_enable is high, and closed otherwise.
+  logic gate_rose = 1'b0;
+  logic gate_due_enable = 1'b1;
+  logic gate_due_init = 1'b1;
+  logic edge_enable = 1'b0;
+  logic edge_reset_n = 1'b0;
+  int   gate_open_edges = 0;
+  int   gate_closed_edges = 0;
+
+  always @(posedge dut.u_root_gate.gated_clk) begin
+    gate_rose = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    edge_enable <= ctl_enable;
+    edge_reset_n <= rst_n;
+  end
+
+  always @(negedge core_clk) begin
+    if (cycle > 2) begin
+      if (gate_due_enable && !gate_rose) begin
+        fail("root gate closed with ctl_enable high");
+      end else if (gate_due_init && !gate_rose) begin
+        fail("root gate closed in reset or initialization");
+      end else if (!gate_due_enable && !gate_due_init && gate_rose) begin
+        fail("root gate passed an edge with the bank disabled and initialized");
+      end
+      if (gate_due_enable || gate_due_init) begin
+        gate_open_edges++;
+      end else begin
+        gate_closed_edges++;
+      end
+    end
+    gate_due_enable = edge_enable;
+    gate_due_init = !edge_reset_n || !ctl_init_done;
+    gate_rose = 1'b0;
   end
 
   function automatic void check_figure(string name, int value, int minimum);
@@ -1047,6 +1149,137 @@ module tb_ere_bank;
     settle();
     check_storage();
 
+    // Upset in block 6 during its recovery scan, in another SRAM and in the
+    // word read at the next edge. The scan sees two single bad words in two
+    // SRAMs and corrects both.
+    keys[0] = key_for(196);
+    keys[1] = key_for(205);
+    keys[2] = key_for(214);
+    send(keys[0], 196);
+    send(keys[1], 205);
+    send(keys[2], 214);
+    settle();
+    inject(2, 9);
+    send(keys[0], 196);
+    settle();
+    arm_upset(REC_SCAN, 205, 5, 205, 13);
+    expect_event(1'b0, 2, 196);
+    expect_event(1'b0, 5, 205);
+    send(keys[0], 196);
+    settle();
+    check_upset_placed();
+    check_storage();
+
+    // Upset during the scan in a word not yet read, in the SRAM of the first
+    // bad word. That SRAM then has two bad words, so both rows are lost and
+    // the block is rebuilt, and a later error in a third row is corrected.
+    inject(2, 9);
+    send(keys[0], 196);
+    settle();
+    arm_upset(REC_SCAN, 200, 2, 214, 20);
+    expect_event(1'b1, 2, 196);
+    expect_event(1'b1, 2, 214);
+    model_lose(196);
+    model_lose(214);
+    send(keys[0], 196);
+    settle();
+    check_upset_placed();
+    check_storage();
+    inject(7, 4);
+    send(keys[1], 205);
+    settle();
+    expect_event(1'b0, 7, 205);
+    send(keys[1], 205);
+    settle();
+    check_storage();
+
+    // Upset during the scan in a word read at the edge before, same SRAM.
+    // The scan never sees it, the first word is corrected, and the upset
+    // word is corrected on its own when an update reads it.
+    send(keys[2], 214);
+    settle();
+    inject(2, 9);
+    send(keys[2], 214);
+    settle();
+    arm_upset(REC_SCAN, 206, 2, 205, 20);
+    expect_event(1'b0, 2, 214);
+    send(keys[2], 214);
+    settle();
+    check_upset_placed();
+    if (!word_parity_error(2, 205)) begin
+      fail("upset word behind the scan no longer bad after the recovery");
+    end
+    expect_event(1'b0, 2, 205);
+    send(keys[1], 205);
+    settle();
+    check_storage();
+
+    // Upset in block 4 during its rebuild pass, after two bad words in SRAM
+    // 4, in a word of another SRAM not yet read. The pass finds that row bad
+    // too: it is emptied, reported lost and left out of the rebuilt check
+    // bits, which must then correct a later error in another row.
+    keys[0] = key_for(131);
+    keys[1] = key_for(137);
+    keys[2] = key_for(145);
+    keys[3] = key_for(152);
+    send(keys[0], 131);
+    send(keys[1], 137);
+    send(keys[2], 145);
+    send(keys[3], 152);
+    settle();
+    inject(4, 3);
+    send(keys[0], 131);
+    settle();
+    inject(4, 17);
+    send(keys[1], 137);
+    settle();
+    arm_upset(REC_LOSS, 140, 6, 145, 25);
+    expect_event(1'b1, 4, 131);
+    expect_event(1'b1, 4, 137);
+    expect_event(1'b1, 6, 145);
+    model_lose(131);
+    model_lose(137);
+    model_lose(145);
+    send(keys[0], 131);
+    settle();
+    check_upset_placed();
+    check_storage();
+    inject(1, 30);
+    send(keys[3], 152);
+    settle();
+    expect_event(1'b0, 1, 152);
+    send(keys[3], 152);
+    settle();
+    check_storage();
+
+    // Upset during the rebuild pass in a word it has already read. The
+    // rebuilt check bits hold the word as it was, so the upset is corrected
+    // later like any single error.
+    send(keys[1], 137);
+    send(keys[2], 145);
+    settle();
+    inject(3, 5);
+    send(keys[1], 137);
+    settle();
+    inject(3, 22);
+    send(keys[2], 145);
+    settle();
+    arm_upset(REC_LOSS, 132, 8, 131, 2);
+    expect_event(1'b1, 3, 137);
+    expect_event(1'b1, 3, 145);
+    model_lose(137);
+    model_lose(145);
+    send(keys[1], 137);
+    settle();
+    check_upset_placed();
+    if (!word_parity_error(8, 131)) begin
+      fail("upset word behind the rebuild pass no longer bad after the recovery");
+    end
+    expect_event(1'b0, 8, 131);
+    send(keys[0], 131);
+    settle();
+    check_storage();
+
     // Core reset with traffic in flight, then a fresh start
     for (int n = 0; n < 100; n++) begin
       logic [KEY_BITS-1:0] key;
@@ -1084,6 +1317,43 @@ module tb_ere_bank;
     flush();
     check_storage();
 
+    // Core reset with the bank disabled. Initialization must still write
+    // every word, and the root gate then stays shut until ctl_enable rises.
+    ctl_enable = 1'b0;
+    cycles(3);
+    rst_n = 1'b0;
+    cycles(4);
+    rst_n = 1'b1;
+    start = cycle;
+    while (!ctl_init_done && (cycle < start + 400)) begin
+      @(negedge core_clk);
+    end
+    if (!ctl_init_done || (cycle - start != 257)) begin
+      fail($sformatf("initialization with the bank disabled ended %0d cycles after reset, not 257", cycle - start));
+    end
+    for (int s = 0; s < SRAMS; s++) begin
+      for (int b = 0; b < BUCKETS; b++) begin
+        if (sram_word(s, b) !== '0) begin
+          fail($sformatf("SRAM %0d bucket %0d not cleared by initialization", s, b));
+        end
+      end
+    end
+    edges = gated_edges;
+    cycles(40);
+    if (gated_edges != edges) begin
+      fail("bank clock runs with ctl_enable low after initialization");
+    end
+    ctl_enable = 1'b1;
+    cycles(3);
+    for (int n = 0; n < 50; n++) begin
+      logic [KEY_BITS-1:0] key;
+      key = key_for(hot_buckets[$urandom() % 8]);
+      send(key, int'(key_hash(key)[23:16]));
+    end
+    settle();
+    flush();
+    check_storage();
+
     $display("updates %0d, credits returned %0d, rows %0d, error events %0d, injections %0d", updates_sent, credits_returned, received, events_seen, injections_done);
     check_figure("forward_result", forward_result, 1);
     check_figure("forward_write", forward_write, 1);
@@ -1096,6 +1366,8 @@ module tb_ere_bank;
     check_figure("slot_stalls", slot_stalls, 1);
     check_figure("sweep_steps", sweeps_issued, 5 * BUCKETS);
     check_figure("prompt_issues", prompt_issues, 20);
+    check_figure("gate_open_edges", gate_open_edges, 1000);
+    check_figure("gate_closed_edges", gate_closed_edges, 60);
     if (errors == 0) begin
       $display("PASS");
     end else begin
