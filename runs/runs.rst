@@ -85,4 +85,5 @@ ere         global route     fb87bdb     +5.8      0         +5.8    0         n
 ere         detailed route   fb87bdb     +30.7     0         -4.1    0         0      475.2 x 287.3    top_slew
 ere         ECO              fb87bdb     +8.3      0         +8.0    0         0      475.2 x 287.3    top_slew
 ere         sign-off         fb87bdb     +22.6     0         +2.5    0         0      475.2 x 287.3    top_slew
+ere_bank    clock tree       fb87bdb     +22.6     0         +5.3    n/a       n/a    150.3 x 114.5    hold_buffers
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================
