@@ -70,3 +70,31 @@ initialization is pending. Every bench run, those that disable banks
 included, passed with either, and a disabled bank takes no update, so we
 expect them to show only in power, like the root gate's survivor above.
 This has been reasoned, not simulated cycle by cycle.
+
+Clock-gate survivors and the bank unit bench
+--------------------------------------------
+
+The three survivors in the bank's root clock gate (its enable stuck at 1,
+its test enable stuck at 1, and ``init_done`` stuck at 1 in its enable) change
+only when a bank's clock runs, which no port of the top shows. The sign-off
+bench cannot watch the gate's output, because the sign-off command rejects a
+bench that reaches inside the design. The bank unit bench
+(``tests/bank``) now checks the gate edge by edge: it must pass every edge
+through reset and initialization and while ``ctl_enable`` is high, and no
+edge otherwise. A final phase resets the bank with ``ctl_enable`` low, checks
+that initialization still writes every word in 257 cycles, and that the
+gate then stays shut until the bank is enabled. Each mutant was applied by
+hand to a copy of the RTL and run through that bench (three seeds):
+
+========================================  ======  =============================================
+Mutant                                    Caught  First failing check
+========================================  ======  =============================================
+root gate enable stuck at 1               yes     root gate passed an edge while disabled
+root gate test enable stuck at 1          yes     root gate passed an edge while disabled
+``init_done`` stuck at 1 in the enable    yes     root gate closed in reset or initialization
+========================================  ======  =============================================
+
+The sign-off runs still count them as survivors, since their mutants run
+only the sign-off bench. Note that the top resets every bank to enabled, so
+inside the block a bank is never disabled while it initializes, and the
+third mutant shows only in the unit bench.

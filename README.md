@@ -125,7 +125,20 @@ database, `--early` on the top's synthesized netlist, the floorplan and scan
 target check, the latency and loop check, and the bad-input tests of the
 project's own checks. A clean run took 35 minutes on this machine before
 coverage joined it (commit bd3591a), and 29 minutes with it (commit
-fb87bdb). Other targets:
+fb87bdb).
+
+`make ci` runs these checks as steps, three at a time, and each step runs in a
+make of its own with its log and status in `build/ci/`. The function runs of
+both levels take one slot and set the length of a run. Synthesis, the bank's
+placement and the checks that read them share the other two slots with the
+short benches. A failing step prints the end of its log, and the run ends
+with every step's status and time. A failed step, or one left unrun because a
+step before it failed, fails CI. A clean run took 17.6 minutes this way
+(commit a01169d with these steps, against 32.3 minutes run serially beside
+the same jobs), with other jobs using about four of the 15 cores. A bench added to `TEST_STEPS` in `mk/test.mk` is
+run as a step of its own.
+
+Other targets:
 
 | Target | What it does |
 |---|---|
