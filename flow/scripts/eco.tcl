@@ -349,9 +349,17 @@ set drive_steps {BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 13
 set upsized {}
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} continue
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  if {![$iterm isOutputSignal]} {
-    set iterm [[$iterm getNet] getFirstOutput]
+
+  # An output port is listed under its own name, so its net's driver is
+  # taken (clean build of 520faa0: apb_prdata[8])
+  set port [[ord::get_db_block] findBTerm $pin_name]
+  if {$port ne "NULL"} {
+    set iterm [[$port getNet] getFirstOutput]
+  } else {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {![$iterm isOutputSignal]} {
+      set iterm [[$iterm getNet] getFirstOutput]
+    }
   }
   if {$iterm eq "NULL"} continue
   set inst [$iterm getInst]
