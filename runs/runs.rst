@@ -86,4 +86,12 @@ ere         detailed route   fb87bdb     +30.7     0         -4.1    0         0
 ere         ECO              fb87bdb     +8.3      0         +8.0    0         0      475.2 x 287.3    top_slew
 ere         sign-off         fb87bdb     +22.6     0         +2.5    0         0      475.2 x 287.3    top_slew
 ere_bank    clock tree       fb87bdb     +22.6     0         +5.3    n/a       n/a    150.3 x 114.5    hold_buffers
+ere_bank    detailed route   520faa0     -5.7      0         -0.3    0         0      150.3 x 114.5    closure_run
+ere_bank    ECO              520faa0     +7.4      0         +8.0    0         0      150.3 x 114.5    closure_run
+ere_bank    sign-off         520faa0     +8.0      0         +6.7    0         0      150.3 x 114.5    closure_run
+ere_bank    release bars     520faa0     +8.0      0         +6.7    0         0      150.3 x 114.5    closure_run
+ere         placement (6)    520faa0     +97.6     0         n/a     n/a       n/a    475.2 x 287.3    closure_run
+ere         global route     520faa0     +11.1     0         +5.6    0         n/a    475.2 x 287.3    closure_run
+ere         detailed route   520faa0     +6.8      0         -16.3   0         0      475.2 x 287.3    closure_run
+ere         ECO              520faa0     failed    n/a       n/a     0         0      475.2 x 287.3    closure_run
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================
