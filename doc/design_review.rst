@@ -8,7 +8,8 @@ plan added DR-11 to DR-14, and verification after RTL freeze added DR-15 and
 DR-16, which changed the interface and not the RTL. Each row gives the failing case, its severity, the
 fix, and the test or run that covers it. A row is open until its test or run
 exists and passes; the status column says which runs have been seen to pass,
-and in which commit.
+and in which commit. The bench runs that rows name at 314d2ea passed again
+in both sign-off runs of the build at a0e8ece.
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +119,10 @@ and in which commit.
        ``scan_out`` is not observed, with written reasons.
      - ``signoff run --early`` at both levels in CI, and the full timing run
        in both modes.
-     - ``--early`` passes on the placed bank and the synthesized top; the
-       full timing run passes in both modes at the bank, and at the top
-       setup passes in both modes while hold at FF is open in both, on
-       chain inputs of the ingress registers (flow of fd84b82)
+     - ``--early`` passes on the placed bank and the synthesized top
+       (``make ci`` at 6503b08); setup and hold pass in both modes at SS,
+       TT and FF in both sign-off runs of the build at a0e8ece (run record
+       *Clean build at 520faa0 and the ECO round's port fix*)
    * - DR-10
      - high
      - The stock adder map places ``HAxp5`` (fractional drive) for every
@@ -189,8 +190,8 @@ and in which commit.
      - Bench run ``resets``: each reset at its minimum and one edge shorter,
        in mid-traffic, with an access in the first cycle after it. The APB
        capture window is an analysis, since simulation has no metastability.
-     - passes, ``signoff --only bench,coverage,mutants``, working tree of the
-       commit that added this row
+     - passes, run ``resets`` in both sign-off runs of the build at a0e8ece,
+       with coverage and mutants unchanged
    * - DR-16
      - low
      - The interface said a word that fails parity alone in its block is
@@ -201,5 +202,4 @@ and in which commit.
      - The bank unit bench: upsets written into the SRAM model during the
        recovery scan and during the second pass, before and after the pass
        reads them.
-     - passes, ``make test-bank``, working tree of the commit that added this
-       row
+     - passes, ``make test-bank`` in ``make ci`` at 6503b08

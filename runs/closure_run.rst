@@ -66,6 +66,38 @@ The ECO round at ``a0e8ece`` listed the port again and upsized its driver
 apb_prdata[8]``). The bank's sign-off run at ``a0e8ece`` gave the same
 figures as at ``520faa0`` (SIGNOFF PASS, 29 checks).
 
+Misses of the top
+-----------------
+
+The top's sign-off run at ``a0e8ece`` met setup and hold in both modes at
+every corner, and the drop, power, LVS and routing checks passed, but the
+clock slew at TT was over its limit at two registers::
+
+   FAIL  clocks       14 of 16 items passed, 496 s
+           fail slew/func/TT: 90.416 ps (at most 60), u_core_regs/bank_active[4]$_SDFFE_PN1P_/CLK; 2 of 4825 pins over
+
+The ECO round had found five ``u_core_regs/bank_active`` registers more than
+80 um from their gated leaf buffer and moved them to a new ``BUFx12f``
+(``eco_far_clock_0``) at their centre, 108 um from the leaf. The leaf buffer
+still drives the two registers of the group that lay under the 80 um limit,
+and now the long wire to the new buffer as well, so those two see 90 ps. In
+the build of ``fb87bdb`` the step moved six registers of the same gated
+group, and the slew passed. The fix belongs in that step: move every register
+of a leaf once the leaf gets a far buffer, or time the leaf's slew after the
+move.
+
+Flat timing of both levels' final netlists and SPEF (``make check-flat``)
+found one hold miss at func FF, where sign-off of the top with the banks'
+timing views had met hold::
+
+   PATH any hold -0.000 u_ingress1/input_grad_q[92]$_DFFE_PP_/QN -> u_ingress1/grad_q[0][92]$_DFFE_PP_/D
+            -0.43   slack (VIOLATED)
+
+This is the top's ingress stage, the path class whose margin was thinnest
+in the build of ``fb87bdb`` (+2.5 ps). Flat setup was +7 ps at func SS, and
+the shift mode passed at both corners. Both misses stand in
+``signoff/pending``.
+
 What this run is not
 --------------------
 

@@ -94,4 +94,6 @@ ere         placement (6)    520faa0     +97.6     0         n/a     n/a       n
 ere         global route     520faa0     +11.1     0         +5.6    0         n/a    475.2 x 287.3    closure_run
 ere         detailed route   520faa0     +6.8      0         -16.3   0         0      475.2 x 287.3    closure_run
 ere         ECO              520faa0     failed    n/a       n/a     0         0      475.2 x 287.3    closure_run
+ere_bank    sign-off         a0e8ece     +8.0      0         +6.7    0         0      150.3 x 114.5    closure_run
+ere         ECO              a0e8ece     +6.8      0         +8.0    0         0      475.2 x 287.3    closure_run
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================
