@@ -6,6 +6,9 @@ HANDOFF_TOP_SDC := ere_func.sdc ere_shift.sdc ere_common.sdc ere_crossings.sdc e
 
 .PHONY: handoff count-cells
 
+# The record runs rewrite runs/signoff.csv before the hand-off, so that file
+# alone does not mark the checkout as changed.
+
 # One level's views: $(1) level, $(2) layout folder, $(3) abstract folder,
 # $(4) its constraint files. The SPEF is the one that the level's sign-off
 # run extracted and timed. The kit's extraction rules have one corner, so
@@ -32,7 +35,7 @@ handoff: $(BANK_PNR)/final.odb $(TOP_PNR)/final.odb $(BANK_VIEW_FILES) $(TOP_VIE
 	mkdir -p $(HANDOFF)/cells
 	cp $(CELLS_DIR)/approved.txt $(CELLS_DIR)/cells.tsv flow/cells/cell_list.py $(HANDOFF)/cells/
 	@commit=$$(git rev-parse HEAD); \
-	  test -z "$$(git status --porcelain --untracked-files=no)" || commit="$$commit with uncommitted changes"; \
+	  test -z "$$(git status --porcelain --untracked-files=no -- . ':!runs/signoff.csv')" || commit="$$commit with uncommitted changes"; \
 	  cd $(HANDOFF) && { \
 	    echo "# Hand-off views of ere and ere_bank from commit $$commit"; \
 	    echo "# bytes, sha256, file"; \

@@ -69,9 +69,13 @@ figures as at ``520faa0`` (SIGNOFF PASS, 29 checks).
 Misses of the top
 -----------------
 
-The top's sign-off run at ``a0e8ece`` met setup and hold in both modes at
-every corner, and the drop, power, LVS and routing checks passed, but the
-clock slew at TT was over its limit at two registers::
+The top's sign-off run at ``a0e8ece`` met setup (+7.2 ps, func SS) and hold
+(+0.2 ps, FF) in both modes at every corner, and 29 checks passed, among
+them lock, goals (136,515 um2 against at most 138,000), levels, drc, lvs,
+ir (1.32% and 1.70%) and mutants (29 of 30). The clock slew at TT was over
+its limit at two registers::
+
+   SIGNOFF FAIL ere (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, faults, record
 
    FAIL  clocks       14 of 16 items passed, 496 s
            fail slew/func/TT: 90.416 ps (at most 60), u_core_regs/bank_active[4]$_SDFFE_PN1P_/CLK; 2 of 4825 pins over

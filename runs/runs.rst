@@ -96,4 +96,5 @@ ere         detailed route   520faa0     +6.8      0         -16.3   0         0
 ere         ECO              520faa0     failed    n/a       n/a     0         0      475.2 x 287.3    closure_run
 ere_bank    sign-off         a0e8ece     +8.0      0         +6.7    0         0      150.3 x 114.5    closure_run
 ere         ECO              a0e8ece     +6.8      0         +8.0    0         0      475.2 x 287.3    closure_run
+ere         sign-off         a0e8ece     +7.2      0         +0.2    0         0      475.2 x 287.3    closure_run
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -2,31 +2,31 @@ name,figure,value
 ere,bench_bank_updates_per_cycle,0.5
 ere,bench_hot_row_updates_per_cycle,0.3333
 ere,bench_ingress_updates_per_cycle,2
-ere,cell_area_um2,4397.65
+ere,cell_area_um2,4484.08
 ere,core_area_um2,136515
 ere,die_area_um2,136515
 ere,excepted_endpoints,260
 ere,exceptions,14
-ere,hold_slack_ns,0.002521
+ere,hold_slack_ns,0.000155
 ere,max_delays_ns,1.25
 ere,period_ns,1.25
-ere,power_mw,250.319
-ere,setup_slack_ns,0.022597
+ere,power_mw,250.625
+ere,setup_slack_ns,0.007237
 ere,synth_cells,17744
 ere,timed_endpoints,24463
-ere,wire_length_um,530523
+ere,wire_length_um,533889
 ere_bank,bench_bank_updates_per_cycle,0.5
 ere_bank,bench_hot_row_updates_per_cycle,0.3333
 ere_bank,bench_ingress_updates_per_cycle,2
-ere_bank,cell_area_um2,7392.56
+ere_bank,cell_area_um2,7393.96
 ere_bank,core_area_um2,17048.1
 ere_bank,die_area_um2,17210.5
 ere_bank,excepted_endpoints,4
 ere_bank,exceptions,4
-ere_bank,hold_slack_ns,0.006393
+ere_bank,hold_slack_ns,0.006721
 ere_bank,period_ns,1.25
-ere_bank,power_mw,39.6165
-ere_bank,setup_slack_ns,0.008818
+ere_bank,power_mw,39.6178
+ere_bank,setup_slack_ns,0.007973
 ere_bank,synth_cells,47703
 ere_bank,timed_endpoints,29722
-ere_bank,wire_length_um,281271
+ere_bank,wire_length_um,281345

@@ -9,7 +9,7 @@ arbiter, flush, APB registers) and the bank partition `ere_bank` (input FIFO,
 read-modify-write pipeline over nine 256x34 SRAMs, eight FP32 lanes,
 parity-sharing protection), hardened once and placed six times.
 
-![Routed top with six banks, its logic coloured by module](runs/ere_final.png)
+![Routed top with six banks, its logic coloured by module (build at a0e8ece)](runs/ere_final.png)
 
 The design is described in
 [Embedding-gradient reduce engine: specification](doc/spec.rst), its ports and
@@ -20,17 +20,31 @@ them in `doc/`, and the run records in [Runs](runs/runs.rst).
 
 ## Status
 
-Both levels give **SIGNOFF PASS**, and the project's own checks pass, in
-one clean `make -j2 signoff` from an empty build folder: the bank in a
-whole `signoff run` with 26 checks passed, the top with 29 (in a clone
-outside the work tree the lock has nothing to compare, so it reads not
-applicable). That run started from commit fb87bdb. Before the top's
-sign-off step its checkout moved to commit ec8262e, which changed only the
-pending list (its last row dropped), this README and the run records, so
-every stage and view comes from fb87bdb. The bank's sign-off ran at
-fb87bdb, whose pending list held only a row of the top, and the top's
-read the empty list of ec8262e. The run records *Bank input slew and the ECO
-round's fixes* and *Runs* give the way there.
+The last build is the one that the run record *Clean build at 520faa0 and
+the ECO round's port fix* describes. It started as a clean `make -j2
+signoff` at commit 520faa0, in a checkout beside the locked copies, so the
+lock was compared and the outline goals judged. The bank gave **SIGNOFF
+PASS** there, and its release bars passed. The top's ECO round stopped on an
+output port that its slew step looked up as a pin. Commit a0e8ece fixed the
+step, and `make -j2 signoff` went on in the same folder: the top's ECO round
+ran again from its detailed route of 520faa0, and both sign-off runs and
+every own check ran at a0e8ece. The bank passed again, and the top passed
+every check but one: **the top is not signed off**. Two misses are open in
+`signoff/pending`:
+
+* clock slew of 90.4 ps at TT (limit 60 ps) at two registers whose clock
+  leaf also drives the long wire to a buffer that the ECO round added for
+  five registers far from that leaf,
+* flat timing hold of -0.43 ps at func FF on one path of the top's ingress
+  stage, which sign-off of the top with the banks' views meets.
+
+Both come from the ECO round's own fixes on a layout that moved with the
+bank's views, since the clock tree stage does not repeat exactly run to
+run. The previous clean build, of commit fb87bdb, gave SIGNOFF PASS at both
+levels with every own check passing (run record *Bank input slew and the
+ECO round's fixes*). **Release 1.0 is not declared**: it waits for one clean
+`make -j2 signoff` and `make release` at a single commit with both misses
+closed.
 
 **RTL freeze** is declared at commit ec8262e. The RTL last changed at
 commit 9688409. From here an RTL change needs a reason from a report, the
@@ -42,69 +56,86 @@ rate) against the plan's 25,000, so six banks (about 310,000 cells and 54
 SRAMs in all) lie nearest the planned 218,000. The run record *First
 synthesis and the bank count* gives the figures.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Source in that build |
 |---|---|---|---|
-| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff run signoff/ere.toml --record` in the clean `make -j2 signoff`, fb87bdb (the top's sign-off steps at ec8262e) |
+| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff run signoff/ere.toml --record`, a0e8ece |
 | One bank | at least 0.495 updates/cycle | 0.5000 | same |
 | One hot row | at least 0.33 updates/cycle | 0.3333 | same |
-| Bench runs (12) at both levels | pass | pass | same, and `signoff run signoff/ere_bank.toml` in the same `make` |
-| Coverage, lines and branches | at least 90% each | top 100% and 99.79%, bank 100% and 100% | both sign-off runs of the same `make` |
+| Bench runs (12) at both levels | pass | pass | same, and `signoff run signoff/ere_bank.toml --record`, a0e8ece |
+| Coverage, lines and branches | at least 90% each | top 100% and 99.79%, bank 100% and 100% | both sign-off runs |
 | Mutants caught, all modules | at least 85% | top 29 of 30, bank 26 of 30 (survivors read in the run record *Mutants and the bench*) | same |
 | Mutants caught, control logic | at least 70% | top 19 of 20, bank 19 of 20 | same |
-| Protocol models | no error | 6 runs, none | `make model`, 7b36700 |
-| Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency` in the clean `make -j2 signoff`, fb87bdb (the top's sign-off steps at ec8262e) |
+| Locked limits compared | `lock` passes | pass at both levels | same |
+| Die area, goal of the locked limits | bank at most 17,400 um2, top at most 138,000 um2 | 17,210 um2 and 136,515 um2 | same |
+| Approved list, committed copy against the built one | equal | equal at both levels (`rebuilt`) | same |
+| Protocol models | no error | 6 runs, none | `make model` at 6503b08 (model sources as in 520faa0) |
+| Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency`, a0e8ece |
 | Accumulate loop | at most 3 cycles | 3 (3 registers) | same |
-| Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, fb87bdb |
+| Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, 6503b08 |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | `signoff run signoff/ere_bank.toml --record` in the clean `make -j2 signoff`, fb87bdb (the top's sign-off steps at ec8262e) |
-| Bank setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +8.8 ps, +6.4 ps | same |
-| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 31.7 ps | same |
+| Cells as placed, six banks | about 218,000 (an estimate) | 369,635 standard cells (top 33,509 and 6 x 56,021), of them 61,131 hold buffers, and 54 SRAMs; taps and fill apart | `make count-cells`, run record *Cells as placed* |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and the release bars passed (30) at 520faa0 | `signoff run signoff/ere_bank.toml --record`, a0e8ece on the bank's 520faa0 layout |
+| Bank setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +8.0 ps (func SS), +6.7 ps (FF) | same |
+| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 32.6 ps | same |
 | Bank static IR drop, its 1% share of 3% | at most 1% | VDD 0.40%, VSS 0.41% | same |
 | Bank DRC and LVS | no class of error beyond a stock block's | pass and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
-| Bank power, workload at TT | none | 39.6 mW, about 31.6 mW of it the SRAMs at 1.2 mW each (an estimate) | same |
-| Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute | `make final-bank` in the same `make` |
-| Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database in the same `make` |
-| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan` in the same `make` |
-| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database in the same `make` |
-| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +114.4 ps | `make place-top` in the same `make` |
-| Top setup and hold after global route, SS and FF | not negative | +5.8 ps, +5.8 ps, no overflow | same |
-| Top detailed route | routed, no violation | 0 violations, and 0 after the ECO round's reroute | same |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `signoff run signoff/ere.toml --record` in the clean `make -j2 signoff`, fb87bdb (the top's sign-off steps at ec8262e) |
-| Top setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +22.6 ps (func SS), +2.5 ps (FF) | same |
-| Top port registers' clock skew at SS | at most 62.5 ps from the mean | 43.6 ps | same |
+| Bank power, workload at TT | none | 39.6 mW, 31.6 mW of it the nine SRAMs at 3.5 mW each (2.3 mW from the SRAM's typical Liberty and 1.2 mW that the limits add to each), an estimate | same |
+| Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute | `make final-bank`, 520faa0 |
+| Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database, a0e8ece |
+| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan`, a0e8ece |
+| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database, a0e8ece |
+| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +97.6 ps | `make place-top`, 520faa0 |
+| Top setup and hold after global route, SS and FF | not negative | +11.1 ps, +5.6 ps, no overflow | same |
+| Top detailed route | routed, no violation | 0 violations, and 0 after the ECO round's reroute | same, and the ECO round at a0e8ece |
+| Top sign-off, whole run | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, `clocks` failed (slew 90.4 ps at TT, limit 60 ps, at 2 of 4,825 clock pins; in `signoff/pending`) | `signoff run signoff/ere.toml --record`, a0e8ece |
+| Top setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +7.2 ps (func SS), +0.2 ps (FF) | same |
+| Top port registers' clock skew at SS | at most 62.5 ps from the mean | 35.0 ps | same |
 | Top static IR drop, its 2% share of 3% | at most 2% | VDD 1.32%, VSS 1.70%, banks at their own run's power | same |
 | Top DRC and LVS | no class of error beyond a stock block's | pass and pass (traced, since the kit has no LVS deck) | same |
-| Top power, workload at TT | none | 250.3 mW, each bank at its own run's 39.6 mW | same |
-| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +14 ps (func SS), hold +2 ps (func FF) | `make check-flat` in the same `make` |
-| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.20% (bank 0.37%) | `check_cells.py` on both final databases in the same `make` |
-| Floorplan and scan targets, final | every item | bank 28 and top 25 items, none failed | `check_floorplan.tcl` on both final databases in the same `make` |
+| Top power, workload at TT | none | 250.6 mW, each bank at its own run's 39.6 mW | same |
+| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +7 ps (func SS); **hold -0.43 ps at one endpoint (func FF)**, in `signoff/pending`; shift passes | `make check-flat`, a0e8ece |
+| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.24% (bank 0.37%) | `check_cells.py` on both final databases, a0e8ece |
+| Floorplan and scan targets, final | every item | bank 28 and top 25 items, none failed | `check_floorplan.tcl` on both final databases, a0e8ece |
 | Top outline | about 1.6:1, channels at most 12 um | 475.2 x 287.3 um (1.65), 11.52 um | same |
-| Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels in a clean `make ci`, fb87bdb |
-| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan` in the same `make` |
+| Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels in a clean `make ci`, 6503b08 |
+| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan`, a0e8ece |
+| Hand-off views | every view of both levels | 30 files with their manifest | `make handoff`, a0e8ece |
 
 The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
-Known weaknesses: an upset that lands in a block while its rebuild pass
-reads it cannot be injected from the ports, so the RTL's handling of it (the
-row is emptied and left out of the rebuilt check bits in one pass) has been
-read but not simulated; the counters `ERR_CORRECTED` and `ERR_LOST` are not
-tested at saturation (65,535 events); the bank's clock tree is 400 to 500 ps
-deep behind about a hundred clock gates, so every path between branches
-carries about 30 ps of OCV pessimism, and the clock gates of the input FIFO
-are clocked about 230 ps ahead of the flops; with the bank widened for the
-1.6:1 top, lanes 0, 3, 5 and 7 sit beside their SRAMs rather than above
-them; a reset held low for exactly the two cycles that the interface asks,
-whose first edge falls in the synchronizer's resolution time, gives the
-logic only one clean reset edge, which three cycles would cover; the ECO round reroutes every signal net, which costs a full detailed
-route, because it extracts the routed database in the same session, and
-extraction drops the router's patches from the wires that an incremental
-reroute would keep (run record *ECO reroute*); the bank's simulation checks read a flag of the bank module by an upward
-name reference, which every simulator used here accepts; the top's unit tests that ran against a behavioural stand-in of the
-bank are not kept, because the project carries no stand-in; the top's
-hold margin is thin (+2.5 ps at FF in sign-off, +2 ps in flat timing); and
-the input budgets count from a register that sign-off picks again on the
-rerouted design, which the ECO round covers only by repairing the top's
-inputs 40 ps early for hold and 40 ps late for setup.
+Known weaknesses, as a list:
+
+* The top is not signed off in the last build (the two misses above), and no
+  clean build at one commit has yet been made with the lock compared.
+* The clock tree stage's detailed placement is not repeatable run to run at
+  eight threads, so two clean builds of one commit can differ from the clock
+  tree on (run record *Clean build at 520faa0 and the ECO round's port fix*).
+* The top's hold margin is thin: +0.2 ps at FF in sign-off and -0.43 ps in
+  flat timing in the last build, +2.5 ps in the build of fb87bdb.
+* Hold buffers are 17% of the placed cells (61,131), most of them on scan
+  links between flops under different clock gates; chains re-stitched by
+  clock leaf cut the bank's by 70% at the clock tree stage but tripled the
+  chain wire, and were not brought into the flow (run records *Hold buffers
+  and the clock tree* and *Cells as placed*).
+* The bank's clock tree is 400 to 500 ps deep behind about a hundred clock
+  gates, so paths between branches carry OCV on a long uncommon clock path.
+* The core reset must stay low for 18 `core_clk` cycles, because the APB
+  side takes a core-side answer without a synchronizer of its own; this rests
+  on reading the RTL, since simulation has no metastability (run record
+  *Tests added on the frozen RTL*).
+* The sign-off bench cannot watch a bank's clock gate, so the three gate
+  mutants that it leaves are caught only by the bank unit bench.
+* The drop analyses count each SRAM at 3.5 mW (its typical Liberty's 2.3 mW
+  and the 1.2 mW that the limits add), more than the 1.2 mW that the
+  specification assumes, so the drops are overstated.
+* The ECO round reroutes every signal net, which costs a full detailed
+  route, because extraction in the same session drops the router's patches
+  (run record *ECO reroute*).
+* The input budgets count from a register that sign-off picks again on the
+  rerouted design, which the ECO round covers only by repairing the top's
+  inputs 40 ps early for hold and 40 ps late for setup.
+* With the bank widened for the 1.6:1 top, lanes 0, 3, 5 and 7 sit beside
+  their SRAMs rather than above them.
 
 ## Building and testing
 
@@ -153,6 +184,6 @@ Other targets:
 | `make handoff` | every hand-off view of both levels in `build/handoff`, with a list of files, sizes, checksums and the commit (after both sign-off runs) |
 | `make release` | `signoff run --release` at both levels on a finished `make signoff` |
 | `make check-latency check-scan check-flat check-cells-final check-floorplan-final` | the project's own checks of what `signoff` does not measure |
-| `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It ran through from an empty build folder in 4 hours 51 minutes on this machine at eight threads (commit fb87bdb, the top's sign-off steps at ec8262e), and every step passed: the bank to its GDS and views 1 hour 48 minutes (detailed route 43 minutes, ECO round 47), the top's floorplan to global route 15 minutes, detailed route 62, ECO round 70, its sign-off run 36 with the own checks beside it, and the bank's sign-off run 16 beside the top's layout |
+| `make -j2 signoff` | both levels to GDS, `signoff run` at each level (each recording its figures in `runs/signoff.csv`) and every own check, each step with its log and status in `build/signoff-steps/`; with `-j2` the bank's sign-off runs while the top is laid out. It ran through from an empty build folder in 4 hours 51 minutes on this machine at eight threads (commit fb87bdb, the top's sign-off steps at ec8262e), and every step passed: the bank to its GDS and views 1 hour 48 minutes (detailed route 43 minutes, ECO round 47), the top's floorplan to global route 15 minutes, detailed route 62, ECO round 70, its sign-off run 36 with the own checks beside it, and the bank's sign-off run 16 beside the top's layout. In the build at 520faa0 the bank took 1 hour 57 minutes to its views (detailed route 49, ECO round 47), the top's floorplan to global route 13 and its detailed route 70, and at a0e8ece the top's ECO round took 78 and its sign-off run 39 |
 
 `build/` holds every product and is not committed.
