@@ -117,7 +117,7 @@ Every phase runs with both ingress streams offering and egress sending. The
 twelve bench runs took 11.4 s together, and at the top coverage stayed at
 100% of lines and 99.79% of branches and mutants at 29 of 30 and 19 of 20
 (``signoff run signoff/ere.toml --only lock,design,bench`` and
-``--only coverage,mutants`` on the tree of commit ``7d892d0``). Cutting the
+``--only coverage,mutants`` on the tree of commit ``0564a1f``). Cutting the
 two-edge core phase to one edge failed the bench, as above. The older
 ``short_core_reset`` phase of the same run holds the core reset for eight
 cycles, under the new minimum, with no core-side read in flight. It still
