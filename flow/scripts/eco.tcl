@@ -147,6 +147,14 @@ if {$hardened} {
     set_input_delay {*}$reference -max [expr {$budget + $port_setup_margin}] [get_ports $name]
   }
   puts "eco: [llength $early_inputs] core inputs repaired for setup $port_setup_margin ps late"
+
+  # Hold margin of the top's own paths. The full reroute at the end of this
+  # round moves clock wires too, and the build at a0e8ece lost 7.8 ps there
+  # on a path that this session had repaired to 8 ps (sign-off +0.2 ps,
+  # flat timing -0.43 ps at func FF, u_ingress1/input_grad_q[92]). Its
+  # sign-off read 903 hold endpoints under 12 ps at FF.
+  set hold_margin 12
+  puts "eco: hold repaired to $hold_margin ps"
 }
 
 # Port registers clocked far from their mean. Sign-off holds every register
@@ -281,49 +289,92 @@ global_route -start_incremental
 # Registers far from their clock leaf. The tree builder left six registers
 # of one gated group about 100 um from their leaf buffer, and their clock
 # slew was 152 ps at TT (sign-off holds 60). Registers more than 80 um from
-# their leaf driver get a buffer of the driver's type at their centre. It
-# is added once the incremental global route has started, or the new net
-# gets no guide and stays unrouted.
+# their leaf driver get a buffer of the driver's type at their centre, and
+# the leaf's other registers that lie nearer that centre than the driver
+# join them. The buffers are added once the incremental global route has
+# started, or the new nets get no guide and stay unrouted.
 set far_limit [dbu 80]
 set far_groups 0
 set far_registers {}
+
+# The wire out to the new buffer gets a repeater every 50 um at most. In the
+# build at a0e8ece one leaf drove 108 um to such a buffer with a register
+# tapped on the way, and both read 90 ps of clock slew at TT.
+set repeater_span [dbu 50]
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set location [[$iterm getInst] getLocation]
+    set x [expr {$x + [lindex $location 0]}]
+    set y [expr {$y + [lindex $location 1]}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set origin [[$driver getInst] getLocation]
+  set registers {}
   set far {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal] || [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-    set location [[$iterm getInst] getLocation]
-    if {abs([lindex $location 0] - [lindex $origin 0]) + abs([lindex $location 1] - [lindex $origin 1]) > $far_limit} {
+    lappend registers $iterm
+    if {[distance [[$iterm getInst] getLocation] $origin] > $far_limit} {
       lappend far $iterm
     }
   }
   if {[llength $far] == 0} continue
-  set x 0
-  set y 0
-  foreach iterm $far {
+
+  set target [centre $far]
+  foreach iterm $registers {
     set location [[$iterm getInst] getLocation]
-    set x [expr {$x + [lindex $location 0]}]
-    set y [expr {$y + [lindex $location 1]}]
+    if {$iterm ni $far && [distance $location $target] < [distance $location $origin]} {
+      lappend far $iterm
+    }
   }
+  set target [centre $far]
   set name eco_far_clock_$far_groups
-  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
-  $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  set master [[$driver getInst] getMaster]
+  set wire [distance $target $origin]
+
+  set feed $net
+  set segments [expr {int(ceil(double($wire) / $repeater_span))}]
+  for {set step 1} {$step < $segments} {incr step} {
+    set repeater [odb::dbInst_create $block $master ${name}_repeater_$step]
+    $repeater setLocation \
+      [expr {[lindex $origin 0] + ([lindex $target 0] - [lindex $origin 0]) * $step / $segments}] \
+      [expr {[lindex $origin 1] + ([lindex $target 1] - [lindex $origin 1]) * $step / $segments}]
+    $repeater setPlacementStatus PLACED
+    set repeater_net [odb::dbNet_create $block ${name}_repeater_${step}_net]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $repeater_net
+    set feed $repeater_net
+  }
+
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}$target
   $buffer setPlacementStatus PLACED
   set new_net [odb::dbNet_create $block ${name}_net]
   $new_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $new_net
-  set wire [micron [expr {abs($x / [llength $far] - [lindex $origin 0]) + abs($y / [llength $far] - [lindex $origin 1])}]]
   foreach iterm $far {
     $iterm disconnect
     $iterm connect $new_net
-    lappend far_registers [$iterm getInst] $wire
+    lappend far_registers [$iterm getInst] [micron $wire]
   }
-  puts [format "eco: %d registers on %s moved to %s, %.0f um from the leaf" [llength $far] [$net getName] $name $wire]
+  puts [format "eco: %d registers on %s moved to %s, %.0f um from the leaf, %d repeaters" \
+    [llength $far] [$net getName] $name [micron $wire] [expr {$segments - 1}]]
   incr far_groups
 }
 
@@ -386,9 +437,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 # Registers behind a hardened block's outputs. With the 8 ps margin, flat
 # timing of both levels' netlists missed hold by 2 ps at four of them (func
 # FF), where the block's timing views read it as met. Their hold is raised
-# to 14 ps with a buffer at the register's input, a few rounds at most.
+# with a buffer at the register's input, a few rounds at most. Raised to
+# 14 ps, they read +1 to +3 ps in flat timing of the build at a0e8ece
+# (gen_bank[5].u_bank/u_protect/ctl_err_valid to u_core_regs), so 18 ps.
 if {$hardened} {
-  set block_hold_margin 14
+  set block_hold_margin 18
   set block_masters {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
