@@ -123,7 +123,21 @@ foreach inst [$block getInsts] {
   }
 }
 if {$hardened} {
-  set port_hold_margin 40
+  # Hold margin of the top's own paths. The full reroute at the end of this
+  # round moves clock wires too, and the build at a0e8ece lost 7.8 ps there
+  # on a path that this session had repaired to 8 ps (sign-off +0.2 ps,
+  # flat timing -0.43 ps at func FF, u_ingress1/input_grad_q[92]). Its
+  # sign-off read 903 hold endpoints under 12 ps at FF.
+  set input_margin_before $hold_margin
+  set hold_margin 12
+  puts "eco: hold repaired to $hold_margin ps"
+
+  # The inputs keep the hold that they had with the 8 ps margin. Their
+  # buffers fill the west edge, and 66 more there (the 12 ps margin on top
+  # of 40 ps early) left 153 routing violations after 15 passes of this
+  # round's reroute on the route of a0e8ece, where the same round with
+  # 8 ps had none after 15.
+  set port_hold_margin [expr {40 + $input_margin_before - $hold_margin}]
   set early_inputs {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -132,7 +146,7 @@ if {$hardened} {
   }
   set reference [at_mean_arrival core_clk]
   set_input_delay {*}$reference -min -$port_hold_margin [get_ports $early_inputs]
-  puts "eco: [llength $early_inputs] core inputs repaired for hold $port_hold_margin ps early"
+  puts "eco: [llength $early_inputs] core inputs repaired for hold $port_hold_margin ps early, with the $hold_margin ps margin"
 
   # Input setup margin. The top's sixth sign-off run read -8.1 ps from
   # in1_valid to a clock gate's enable, behind the hold buffers of the line
@@ -147,14 +161,6 @@ if {$hardened} {
     set_input_delay {*}$reference -max [expr {$budget + $port_setup_margin}] [get_ports $name]
   }
   puts "eco: [llength $early_inputs] core inputs repaired for setup $port_setup_margin ps late"
-
-  # Hold margin of the top's own paths. The full reroute at the end of this
-  # round moves clock wires too, and the build at a0e8ece lost 7.8 ps there
-  # on a path that this session had repaired to 8 ps (sign-off +0.2 ps,
-  # flat timing -0.43 ps at func FF, u_ingress1/input_grad_q[92]). Its
-  # sign-off read 903 hold endpoints under 12 ps at FF.
-  set hold_margin 12
-  puts "eco: hold repaired to $hold_margin ps"
 }
 
 # Port registers clocked far from their mean. Sign-off holds every register
