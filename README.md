@@ -46,6 +46,16 @@ ECO round's fixes*). **Release 1.0 is not declared**: it waits for one clean
 `make -j2 signoff` and `make release` at a single commit with both misses
 closed.
 
+Commit 0dff2a2 changes the ECO round at the cause of both misses (run
+record *Far clock groups and the top's hold margin*): a far clock group
+takes its leaf's nearer registers and gets a repeater every 50 um, and the
+top's own hold is repaired to 12 ps. On the top's route of a0e8ece that
+round gave clock slew of 51.8 ps at TT and hold of +8.6 ps at FF in
+`signoff run --only clocks,slack`. A clean `make -j2 signoff` of 0dff2a2
+was under way when this was written, and its bank had given SIGNOFF PASS
+(29 checks, setup +11.2 ps, hold +5.8 ps) and passed its release bars (30).
+The two rows in `signoff/pending` stay until its top has been signed off.
+
 **RTL freeze** is declared at commit ec8262e. The RTL last changed at
 commit 9688409. From here an RTL change needs a reason from a report, the
 review table or a failing test, written in its commit.
