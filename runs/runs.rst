@@ -100,4 +100,12 @@ ere         sign-off         a0e8ece     +7.2      0         +0.2    0         0
 ere         ECO (stopped)    ce2b85a     +6.8      0         +12.0   0         393    475.2 x 287.3    far_clock_hold
 ere         ECO (trial)      0dff2a2     +6.8      0         +12.0   0         0      475.2 x 287.3    far_clock_hold
 ere         sign-off (trial) 0dff2a2     +10.6     0         +8.6    0         n/a    475.2 x 287.3    far_clock_hold
+ere_bank    detailed route   0dff2a2     -1.7      0         -0.1    0         0      150.3 x 114.5    build_0dff2a2
+ere_bank    ECO              0dff2a2     +10.4     0         +8.0    0         0      150.3 x 114.5    build_0dff2a2
+ere_bank    sign-off         0dff2a2     +11.2     0         +5.8    0         0      150.3 x 114.5    build_0dff2a2
+ere_bank    release bars     0dff2a2     +11.2     0         +5.8    0         0      150.3 x 114.5    build_0dff2a2
+ere         placement (6)    0dff2a2     +83.8     0         n/a     n/a       n/a    475.2 x 287.3    build_0dff2a2
+ere         global route     0dff2a2     +5.7      0         +8.0    0         n/a    475.2 x 287.3    build_0dff2a2
+ere         detailed route   0dff2a2     +2.7      0         -10.1   0         0      475.2 x 287.3    build_0dff2a2
+ere         ECO (stopped)    0dff2a2     +2.7      0         +12.0   0         3610   475.2 x 287.3    build_0dff2a2
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -20,41 +20,31 @@ them in `doc/`, and the run records in [Runs](runs/runs.rst).
 
 ## Status
 
-The last build is the one that the run record *Clean build at 520faa0 and
-the ECO round's port fix* describes. It started as a clean `make -j2
-signoff` at commit 520faa0, in a checkout beside the locked copies, so the
-lock was compared and the outline goals judged. The bank gave **SIGNOFF
-PASS** there, and its release bars passed. The top's ECO round stopped on an
-output port that its slew step looked up as a pin. Commit a0e8ece fixed the
-step, and `make -j2 signoff` went on in the same folder: the top's ECO round
-ran again from its detailed route of 520faa0, and both sign-off runs and
-every own check ran at a0e8ece. The bank passed again, and the top passed
-every check but one: **the top is not signed off**. Two misses are open in
-`signoff/pending`:
+**The top is not signed off, and release 1.0 is not declared.** The last
+build is the one that the run record *Build at 0dff2a2: the top's ECO
+reroute stalls at the west edge* describes, a `make -j2 signoff` started
+from an empty folder beside the locked copies. At commit 0dff2a2 the bank
+gave **SIGNOFF PASS** (29 checks, lock and goals among them) and passed its
+release bars (30). The top's ECO round at 0dff2a2 repaired its timing, but
+its reroute stalled at the west edge, where the ingress inputs' hold
+buffers crowd the pins (3,610 violations after eight passes), so the top
+had no sign-off run in that build.
 
-* clock slew of 90.4 ps at TT (limit 60 ps) at two registers whose clock
-  leaf also drives the long wire to a buffer that the ECO round added for
-  five registers far from that leaf,
-* flat timing hold of -0.43 ps at func FF on one path of the top's ingress
-  stage, which sign-off of the top with the banks' views meets.
+The top's last sign-off run is that of the build at a0e8ece (run record
+*Clean build at 520faa0 and the ECO round's port fix*): SIGNOFF FAIL with 29
+checks passed, on clock slew of 90.4 ps at TT behind a far clock buffer, and
+flat timing hold of -0.43 ps at func FF in the ingress stage. Commit 0dff2a2
+changes the ECO round at the cause of both (run record *Far clock groups and
+the top's hold margin*). On the top's route of a0e8ece that round routed
+clean and gave clock slew of 51.8 ps at TT and hold of +8.6 ps at FF. That
+trial mixes commits, so it signs nothing off. The misses stand in
+`signoff/pending`. The previous clean build at one commit, fb87bdb, gave
+SIGNOFF PASS at both levels with every own check passing (run record *Bank
+input slew and the ECO round's fixes*), but without the lock compared.
 
-Both come from the ECO round's own fixes on a layout that moved with the
-bank's views, since the clock tree stage does not repeat exactly run to
-run. The previous clean build, of commit fb87bdb, gave SIGNOFF PASS at both
-levels with every own check passing (run record *Bank input slew and the
-ECO round's fixes*). **Release 1.0 is not declared**: it waits for one clean
-`make -j2 signoff` and `make release` at a single commit with both misses
-closed.
-
-Commit 0dff2a2 changes the ECO round at the cause of both misses (run
-record *Far clock groups and the top's hold margin*): a far clock group
-takes its leaf's nearer registers and gets a repeater every 50 um, and the
-top's own hold is repaired to 12 ps. On the top's route of a0e8ece that
-round gave clock slew of 51.8 ps at TT and hold of +8.6 ps at FF in
-`signoff run --only clocks,slack`. A clean `make -j2 signoff` of 0dff2a2
-was under way when this was written, and its bank had given SIGNOFF PASS
-(29 checks, setup +11.2 ps, hold +5.8 ps) and passed its release bars (30).
-The two rows in `signoff/pending` stay until its top has been signed off.
+The next run moves the inputs' early hold repair from the ECO round to the
+clock tree stage, where cells can still move, and then builds the release
+at one commit.
 
 **RTL freeze** is declared at commit ec8262e. The RTL last changed at
 commit 9688409. From here an RTL change needs a reason from a report, the
@@ -73,7 +63,7 @@ synthesis and the bank count* gives the figures.
 | One hot row | at least 0.33 updates/cycle | 0.3333 | same |
 | Bench runs (12) at both levels | pass | pass | same, and `signoff run signoff/ere_bank.toml --record`, a0e8ece |
 | Coverage, lines and branches | at least 90% each | top 100% and 99.79%, bank 100% and 100% | both sign-off runs |
-| Mutants caught, all modules | at least 85% | top 29 of 30, bank 26 of 30 (survivors read in the run record *Mutants and the bench*) | same |
+| Mutants caught, all modules | at least 85% | top 29 of 30 (a0e8ece), bank 27 of 30 (0dff2a2) (survivors read in the run record *Mutants and the bench*) | both sign-off runs |
 | Mutants caught, control logic | at least 70% | top 19 of 20, bank 19 of 20 | same |
 | Locked limits compared | `lock` passes | pass at both levels | same |
 | Die area, goal of the locked limits | bank at most 17,400 um2, top at most 138,000 um2 | 17,210 um2 and 136,515 um2 | same |
@@ -84,19 +74,19 @@ synthesis and the bank count* gives the figures.
 | Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, 6503b08 |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
 | Cells as placed, six banks | about 218,000 (an estimate) | 369,635 standard cells (top 33,509 and 6 x 56,021), of them 61,131 hold buffers, and 54 SRAMs; taps and fill apart | `make count-cells`, run record *Cells as placed* |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and the release bars passed (30) at 520faa0 | `signoff run signoff/ere_bank.toml --record`, a0e8ece on the bank's 520faa0 layout |
-| Bank setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +8.0 ps (func SS), +6.7 ps (FF) | same |
-| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 32.6 ps | same |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and the release bars passed (30) | `signoff run signoff/ere_bank.toml --record` and `--release`, 0dff2a2 |
+| Bank setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +11.2 ps (func SS), +5.8 ps (FF) | same |
+| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 31.8 ps | same |
 | Bank static IR drop, its 1% share of 3% | at most 1% | VDD 0.40%, VSS 0.41% | same |
 | Bank DRC and LVS | no class of error beyond a stock block's | pass and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
 | Bank power, workload at TT | none | 39.6 mW, 31.6 mW of it the nine SRAMs at 3.5 mW each (2.3 mW from the SRAM's typical Liberty and 1.2 mW that the limits add to each), an estimate | same |
-| Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute | `make final-bank`, 520faa0 |
+| Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute | `make final-bank`, 0dff2a2 |
 | Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database, a0e8ece |
 | Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan`, a0e8ece |
 | Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database, a0e8ece |
-| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +97.6 ps | `make place-top`, 520faa0 |
-| Top setup and hold after global route, SS and FF | not negative | +11.1 ps, +5.6 ps, no overflow | same |
-| Top detailed route | routed, no violation | 0 violations, and 0 after the ECO round's reroute | same, and the ECO round at a0e8ece |
+| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +83.8 ps | `make place-top`, 0dff2a2 |
+| Top setup and hold after global route, SS and FF | not negative | +5.7 ps, +8.0 ps, no overflow | same |
+| Top detailed route | routed, no violation | 0 violations; **3,610 after eight passes of the ECO round's reroute, stopped** | same, and the ECO round at 0dff2a2 (a0e8ece: 0 after the reroute) |
 | Top sign-off, whole run | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, `clocks` failed (slew 90.4 ps at TT, limit 60 ps, at 2 of 4,825 clock pins; in `signoff/pending`) | `signoff run signoff/ere.toml --record`, a0e8ece |
 | Top setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +7.2 ps (func SS), +0.2 ps (FF) | same |
 | Top port registers' clock skew at SS | at most 62.5 ps from the mean | 35.0 ps | same |
@@ -115,13 +105,21 @@ The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
 Known weaknesses, as a list:
 
-* The top is not signed off in the last build (the two misses above), and no
-  clean build at one commit has yet been made with the lock compared.
+* The top is not signed off: its last sign-off run (a0e8ece) failed on
+  clock slew and flat hold, and the build at 0dff2a2 stopped in the top's
+  ECO reroute. No clean build at one commit has signed off both levels with
+  the lock compared.
+* The ECO round repairs the inputs' hold 40 ps early with the other cells
+  locked, and its buffers crowd the west edge below the ingress pins, where
+  the reroute of 0dff2a2 stalled (run record *Build at 0dff2a2: the top's
+  ECO reroute stalls at the west edge*).
 * The clock tree stage's detailed placement is not repeatable run to run at
   eight threads, so two clean builds of one commit can differ from the clock
   tree on (run record *Clean build at 520faa0 and the ECO round's port fix*).
-* The top's hold margin is thin: +0.2 ps at FF in sign-off and -0.43 ps in
-  flat timing in the last build, +2.5 ps in the build of fb87bdb.
+* The top's hold margin was thin: +0.2 ps at FF in sign-off and -0.43 ps in
+  flat timing at a0e8ece, +2.5 ps in the build of fb87bdb. The ECO round
+  now repairs the top's own paths to 12 ps, which gave +8.6 ps at FF on the
+  route of a0e8ece.
 * Hold buffers are 17% of the placed cells (61,131), most of them on scan
   links between flops under different clock gates; chains re-stitched by
   clock leaf cut the bank's by 70% at the clock tree stage but tripled the
