@@ -100,5 +100,24 @@ Setup, func SS                  +7.2 ps         +10.6 ps
 Hold, FF                        +0.2 ps         +8.6 ps
 ==============================  ==============  ==============
 
-Flat timing was not run on that trial. The flow takes both changes from
+We then ran the whole ``signoff run signoff/ere.toml`` and ``make
+check-flat`` on the same trial. Flat timing passed in both modes at both
+corners, with hold at func FF of +0.50 ps, on
+``gen_bank[5].u_bank/u_protect/ctl_err_valid`` to
+``u_core_regs/event_valid_q[5]``, a path from a bank's output that read
++1 ps at ``a0e8ece`` too, so the 18 ps margin did not reach it. The top's
+own ingress path that failed before is no longer among the 20 worst. The
+sign-off run gave::
+
+   SIGNOFF FAIL ere (not signed off): 27 passed; failed: rebuilt, levels, record; not applicable: lock, frozen, antenna, faults
+
+The three failures come from the scratch set-up and not from the layout:
+the bump feed points were not written there (``rebuilt``), the bank's own
+sign-off run is not in that folder (``levels``), and the committed record
+of ``a0e8ece`` is not this layout (``record``). Without the bank's run the
+top counted no bank power (13.0 mW against 250.6 mW), so its ``power`` and
+``ir`` results say nothing about the banks' load. Timing, clocks, DRC, LVS,
+routing, mutants (29 of 30) and the other checks passed. The trial mixes
+the bank of ``520faa0``, the top's route of ``520faa0`` and the ECO round
+of ``0dff2a2``, so it signs nothing off. The flow takes both changes from
 commit ``0dff2a2``.

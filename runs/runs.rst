@@ -99,7 +99,7 @@ ere         ECO              a0e8ece     +6.8      0         +8.0    0         0
 ere         sign-off         a0e8ece     +7.2      0         +0.2    0         0      475.2 x 287.3    closure_run
 ere         ECO (stopped)    ce2b85a     +6.8      0         +12.0   0         393    475.2 x 287.3    far_clock_hold
 ere         ECO (trial)      0dff2a2     +6.8      0         +12.0   0         0      475.2 x 287.3    far_clock_hold
-ere         sign-off (trial) 0dff2a2     +10.6     0         +8.6    0         n/a    475.2 x 287.3    far_clock_hold
+ere         sign-off (trial) 0dff2a2     +10.6     0         +8.6    0         0      475.2 x 287.3    far_clock_hold
 ere_bank    detailed route   0dff2a2     -1.7      0         -0.1    0         0      150.3 x 114.5    build_0dff2a2
 ere_bank    ECO              0dff2a2     +10.4     0         +8.0    0         0      150.3 x 114.5    build_0dff2a2
 ere_bank    sign-off         0dff2a2     +11.2     0         +5.8    0         0      150.3 x 114.5    build_0dff2a2

@@ -36,8 +36,9 @@ checks passed, on clock slew of 90.4 ps at TT behind a far clock buffer, and
 flat timing hold of -0.43 ps at func FF in the ingress stage. Commit 0dff2a2
 changes the ECO round at the cause of both (run record *Far clock groups and
 the top's hold margin*). On the top's route of a0e8ece that round routed
-clean and gave clock slew of 51.8 ps at TT and hold of +8.6 ps at FF. That
-trial mixes commits, so it signs nothing off. The misses stand in
+clean and gave clock slew of 51.8 ps at TT and hold of +8.6 ps at FF, every
+check of the layout passed, and flat timing passed (hold +0.50 ps at func
+FF). That trial mixes commits, so it signs nothing off. The misses stand in
 `signoff/pending`. The previous clean build at one commit, fb87bdb, gave
 SIGNOFF PASS at both levels with every own check passing (run record *Bank
 input slew and the ECO round's fixes*), but without the lock compared.
