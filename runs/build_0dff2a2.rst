@@ -92,5 +92,16 @@ round only tops it up. That change needs the top's clock tree, routes and
 ECO round again, about three hours, which this build left no time for. Its
 trial is the next run.
 
+A quicker candidate keeps the round as it is but leaves the cells within
+20 um of the west edge unlocked while the new buffers are legalized, so
+that they can make room. We ran it in scratch on this build's detailed
+route of the top, with this build's bank views. Its reroute went::
+
+   passes 1 to 16  13277 3198 2837 1374 1256 1020 1013 1011 963 962 847 792 552 520 497 469
+
+That is far below the build's round, but it had not ended after 16 passes
+when this record was written, so it does not yet show that the edge
+routes.
+
 The top's round of ``0dff2a2`` on the older route of ``a0e8ece`` routed
 clean and is recorded in *Far clock groups and the top's hold margin*.
