@@ -39,7 +39,7 @@ set_output_delay {*}$core -max 900 $event_outputs
 set_output_delay {*}$core -min 0 $event_outputs
 
 # core_clk: reset, control and error reporting from the top's centre
-set control_inputs [get_ports {rst_n ctl_enable ctl_flush ctl_inject_arm ctl_inject_sram[*] ctl_inject_bit[*]}]
+set control_inputs [get_ports {rst_n ctl_enable ctl_flush ctl_inject_arm ctl_inject_select ctl_inject_sram[*] ctl_inject_bit[*]}]
 set_input_delay {*}$core -max 650 $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
 set control_outputs [get_ports {ctl_idle ctl_init_done ctl_flush_done ctl_inject_done ctl_err_valid ctl_err_lost ctl_err_sram[*] ctl_err_bucket[*]}]

@@ -220,6 +220,8 @@ Port                    Dir  Width  Function
 ``ctl_flush_done``      out  1      sweep finished and eviction buffer empty; falls by the
                                     second edge after ``ctl_flush``, reset value 0
 ``ctl_inject_arm``      in   1      one-cycle pulse: arm an injection
+``ctl_inject_select``   in   1      level: this bank is named by the last armed write, and
+                                    an injection is dropped while it is low
 ``ctl_inject_sram``     in   4      SRAM, 0 key, 1 to 8 lanes
 ``ctl_inject_bit``      in   6      bit to invert, 0 to 33
 ``ctl_inject_done``     out  1      one-cycle pulse: the armed injection was written

@@ -119,6 +119,7 @@ module ere
   logic [7:0][2:0]                  rank_bank;
   logic                             init_done;
   logic [BANKS-1:0]                 inject_arm;
+  logic [BANKS-1:0]                 inject_select;
   logic [3:0]                       inject_sram;
   logic [5:0]                       inject_bit;
   logic [4:0]                       owner_shift;
@@ -165,9 +166,10 @@ module ere
     .rst_sync_n()
   );
 
-  // The banks leave reset one edge after the top and can show values from
-  // before the reset until then, so their pulses and flags are ignored for
-  // that one cycle.
+  // The banks take the reset two edges after the top, through the register
+  // below and their own pin register, and show values from before the reset
+  // until then, so their pulses and flags are ignored while the top's reset
+  // lasts.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       bank_live_q <= 1'b0;
@@ -403,6 +405,7 @@ module ere
     .err_bucket(ctl_err_bucket),
     .inject_done(ctl_inject_done & {BANKS{bank_live_q}}),
     .inject_arm(inject_arm),
+    .inject_select(inject_select),
     .inject_sram(inject_sram),
     .inject_bit(inject_bit),
     .bank_active(bank_active),
@@ -450,6 +453,7 @@ module ere
       .ctl_init_done(ctl_init_done[b]),
       .ctl_flush_done(ctl_flush_done[b]),
       .ctl_inject_arm(inject_arm[b]),
+      .ctl_inject_select(inject_select[b]),
       .ctl_inject_sram(inject_sram),
       .ctl_inject_bit(inject_bit),
       .ctl_inject_done(ctl_inject_done[b]),

@@ -13,6 +13,7 @@ module ere_bank_protect
 
   // Injection register
   input  logic                             ctl_inject_arm,
+  input  logic                             ctl_inject_select,
   input  logic [3:0]                       ctl_inject_sram,
   input  logic [5:0]                       ctl_inject_bit,
   output logic                             ctl_inject_done,
@@ -107,7 +108,8 @@ module ere_bank_protect
 
   assign inject_used = inject_key | (|inject_lanes) | inject_correction;
 
-  // A new arm replaces one that is still pending
+  // A new arm replaces one that is still pending, and a write of INJECT
+  // for another bank drops the select level and with it the injection
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
@@ -119,7 +121,7 @@ module ere_bank_protect
         armed <= 1'b1;
         armed_sram <= ctl_inject_sram;
         armed_bit <= ctl_inject_bit;
-      end else if (inject_used) begin
+      end else if (inject_used || !ctl_inject_select) begin
         armed <= 1'b0;
       end
       ctl_inject_done <= inject_used;

@@ -28,6 +28,7 @@ module ere_core_regs #(
   input  logic [BANKS-1:0][7:0]     err_bucket,
   input  logic [BANKS-1:0]          inject_done,
   output logic [BANKS-1:0]          inject_arm,
+  output logic [BANKS-1:0]          inject_select,
   output logic [3:0]                inject_sram,
   output logic [5:0]                inject_bit,
   output logic [BANKS-1:0]          bank_active,
@@ -136,10 +137,11 @@ module ere_core_regs #(
     end
   end
 
-  // The answer is held without reset, so a core reset never changes it
-  // while the APB side samples it.
+  // The answer has no reset and changes only while the core is out of
+  // reset. The APB side may still take it during the first cycles of a core
+  // reset, and the error that replaces it comes at the release.
   always_ff @(posedge clk) begin
-    if (execute_q || stale) begin
+    if (rst_n && (execute_q || stale)) begin
       read_data <= execute_q && !write_q ? read_value : 32'd0;
       read_error <= stale;
     end
@@ -413,5 +415,32 @@ module ere_core_regs #(
   end
 
   assign inject_arm = inject_pulse_q;
+
+  // Bank named by the last write with ARM set. Its select level stays high,
+  // and every other bank drops an injection that it still holds, even while
+  // its clock is stopped, so a second write for another bank replaces the
+  // first.
+  logic       target_valid_q;
+  logic [2:0] target_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_valid_q <= 1'b0;
+      target_bank_q <= '0;
+    end else if (write_strobe && addr_q == INJECT && wdata_q[31]) begin
+      target_valid_q <= 1'b1;
+      target_bank_q <= wdata_q[26:24];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_select <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        inject_select[b] <= target_valid_q && target_bank_q == 3'(b);
+      end
+    end
+  end
 
 endmodule

@@ -36,6 +36,7 @@ module tb_ere_bank;
   logic                   ctl_init_done;
   logic                   ctl_flush_done;
   logic                   ctl_inject_arm = 1'b0;
+  logic                   ctl_inject_select = 1'b1;
   logic [3:0]             ctl_inject_sram = '0;
   logic [5:0]             ctl_inject_bit = '0;
   logic                   ctl_inject_done;

@@ -38,6 +38,7 @@ module tb_ere_core_regs;
   logic [BANKS-1:0][7:0]     err_bucket = '0;
   logic [BANKS-1:0]          inject_done = '0;
   logic [BANKS-1:0]          inject_arm;
+  logic [BANKS-1:0]          inject_select;
   logic [3:0]                inject_sram;
   logic [5:0]                inject_bit;
   logic [BANKS-1:0]          bank_active;
