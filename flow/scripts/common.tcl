@@ -115,3 +115,37 @@ proc set_routing_limits {top_layer} {
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   set_global_routing_layer_adjustment M2-$top_layer 0.25
 }
+
+# Core inputs of a level that holds hardened blocks, repaired for hold early.
+# Their budgets count from the mean clock arrival over the level's own
+# registers, but flat timing of both levels puts that mean up to 24 ps earlier
+# (FF) once the blocks' registers count, so the ingress and credit inputs
+# missed hold there. Repaired 30 ps early they still missed by 3 ps
+# (in0_grad[102]), so the allowance is 40 ps with the stage's own margin of
+# 8 ps on top. The clock tree stage takes it while every cell can still move,
+# since the ECO round, which keeps cells locked, piled these buffers at the
+# west edge and its reroute stalled there. Returns the ports, none if the
+# level holds no hardened block.
+set input_hold_total 48
+proc early_input_hold {hold_margin} {
+  set block [ord::get_db_block]
+  set hardened 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeram7_256x34"} {
+      set hardened 1
+    }
+  }
+  if {!$hardened} {
+    return {}
+  }
+  set inputs {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(core_clk|apb_clk|scan_|apb_|.*_rst_n$)} $name]} continue
+    lappend inputs $name
+  }
+  set early [expr {$::input_hold_total - $hold_margin}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min -$early [get_ports $inputs]
+  puts "[llength $inputs] core inputs repaired for hold $early ps early, with the $hold_margin ps margin"
+  return $inputs
+}

@@ -121,6 +121,7 @@ save_stage 5_cts_tree
 # of the levels together
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+early_input_hold $hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 if {[catch {

@@ -110,43 +110,18 @@ foreach bterm [$block getBTerms] {
   puts "eco: $name hold timed on $clock at [$flop getName]"
 }
 
-# Input hold margin of a level that holds hardened blocks. Its ports count
-# from the mean arrival over its own registers, but across the hierarchy the
-# mean also covers the blocks' registers, and flat timing of the top put it
-# up to 24 ps earlier (FF), so the ingress and credit inputs missed hold
-# there by up to that much. Repaired 30 ps early, they still missed by
-# 3 ps in flat timing (in0_grad[102]), so their hold is repaired 40 ps early.
-set hardened 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "fakeram7_256x34"} {
-    set hardened 1
-  }
-}
+# Hold margins of a level that holds hardened blocks. The full reroute at
+# the end of this round moves clock wires too, and the build at a0e8ece lost
+# 7.8 ps there on a path that this session had repaired to 8 ps (sign-off
+# +0.2 ps, flat timing -0.43 ps at func FF, u_ingress1/input_grad_q[92]). Its
+# sign-off read 903 hold endpoints under 12 ps at FF. The core inputs keep
+# their total, so only what the route took from them is added here.
+set early_inputs [early_input_hold 12]
+set hardened [expr {[llength $early_inputs] > 0}]
 if {$hardened} {
-  # Hold margin of the top's own paths. The full reroute at the end of this
-  # round moves clock wires too, and the build at a0e8ece lost 7.8 ps there
-  # on a path that this session had repaired to 8 ps (sign-off +0.2 ps,
-  # flat timing -0.43 ps at func FF, u_ingress1/input_grad_q[92]). Its
-  # sign-off read 903 hold endpoints under 12 ps at FF.
-  set input_margin_before $hold_margin
   set hold_margin 12
   puts "eco: hold repaired to $hold_margin ps"
-
-  # The inputs keep the hold that they had with the 8 ps margin. Their
-  # buffers fill the west edge, and 66 more there (the 12 ps margin on top
-  # of 40 ps early) left 153 routing violations after 15 passes of this
-  # round's reroute on the route of a0e8ece, where the same round with
-  # 8 ps had none after 15.
-  set port_hold_margin [expr {40 + $input_margin_before - $hold_margin}]
-  set early_inputs {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || [regexp {^(core_clk|apb_clk|scan_|apb_|.*_rst_n$)} $name]} continue
-    lappend early_inputs $name
-  }
   set reference [at_mean_arrival core_clk]
-  set_input_delay {*}$reference -min -$port_hold_margin [get_ports $early_inputs]
-  puts "eco: [llength $early_inputs] core inputs repaired for hold $port_hold_margin ps early, with the $hold_margin ps margin"
 
   # Input setup margin. The top's sixth sign-off run read -8.1 ps from
   # in1_valid to a clock gate's enable, behind the hold buffers of the line

@@ -29,6 +29,7 @@ repair_design -slew_margin 20
 reroute_moved
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 reroute_moved
+early_input_hold $hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 reroute_moved
 
