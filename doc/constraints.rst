@@ -88,10 +88,10 @@ False path to ``scan_out``            func     The chain outputs carry nothing o
 10% derate on ``fakeram7_256x34``     both     The SRAM has a typical view only.
 ====================================  =======  =================================================
 
-The handshake's held address, data and read data change only while no
-request or acknowledge is raised, so the same bound covers them. The
-``[[crossing]]`` entries of the top's sign-off configuration name each
-synchronizer and qualified bus.
+The handshake's held address and data change only while no request is
+raised, and its held read data only while no acknowledge is raised, so the
+same bound covers them. The ``[[crossing]]`` entries of the top's sign-off
+configuration name each synchronizer and qualified bus.
 
 Bank budgets
 ------------

@@ -185,8 +185,10 @@ in both sign-off runs of the build at a0e8ece.
        since that data crosses without its own synchronizer.
      - The interface asks for ``core_rst_n`` low for at least 18
        ``core_clk`` cycles and for ``apb_rst_n`` and ``eg_rst_n`` for two
-       cycles of their clocks, each allowing for a lost first edge, and the
-       adapter discards beats at the first three edges of a link reset.
+       cycles of their clocks, each allowing for a lost first edge. The
+       adapter takes every beat, also at the first three edges after it
+       asserts ``eg_rst_n``, and from then on returns credits only for beats
+       that come after the link reset has ended.
      - Bench run ``resets``: each reset at its minimum and one edge shorter,
        in mid-traffic, with an access in the first cycle after it. The APB
        capture window is an analysis, since simulation has no metastability.

@@ -21,21 +21,25 @@ Stage  Database       Work
 4      4_place        global placement, port buffers more than 50 um from their
                       pins moved back to them, scan stitching, repair,
                       legalization
-5      5_cts          clock tree, SRAM clock pins on leaf twins, setup and hold repair
+5      5_cts          clock tree, SRAM clock pins on leaf twins, setup and hold
+                      repair with an 8 ps hold margin, at the top with the
+                      hold of the ingress inputs and ``eg_credit`` repaired
+                      40 ps early (48 ps in all)
 6      6_groute       global route, repair against its parasitics (slew 20% under
-                      its limit, since extraction reads long nets higher)
+                      its limit, since extraction reads long nets higher), at
+                      the top with the inputs' hold repaired as at stage 5
 7      7_droute       fill and decap, then detailed route
-8      8_eco          chain input buffers, shift hold of the reset ports, input
-                      hold repaired early and input setup late at a level
-                      with hardened blocks, port
-                      registers moved nearer the mean clock arrival, far
-                      registers on a leaf buffer of their own, slew (with
-                      ``scan_en`` free, and drivers above 90% of the limit
-                      sized up), setup and hold repair on extracted
-                      parasitics, hold to 14 ps
-                      behind a hardened block's outputs, setup and hold
-                      repair once more, legalization with every unchanged
-                      cell locked, then every signal net routed again
+8      8_eco          chain input buffers, shift hold of the reset ports, at
+                      the top a hold margin of 12 ps with the inputs' hold
+                      kept at 48 ps in all and their setup repaired 40 ps
+                      late, port registers moved nearer the mean clock
+                      arrival, far registers on a leaf buffer of their own,
+                      slew (with ``scan_en`` free, and drivers above 90% of
+                      the limit sized up), setup and hold repair on extracted
+                      parasitics, hold to 18 ps behind a hardened block's
+                      outputs, setup and hold repair once more, legalization
+                      with every unchanged cell locked, then every signal net
+                      routed again
 9      final          hand-off DEF, netlist and SPEF, then the GDS from KLayout
 =====  =============  ===========================================================
 

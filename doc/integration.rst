@@ -140,24 +140,31 @@ Reset           Closed                           For how long                   
 ``core_rst_n``  ``in0_ready`` and ``in1_ready``  Ingress reopens only once every  The egress credit count is kept
                 low, ``eg_valid`` low, APB       enabled bank has initialized,    and still counts ``eg_credit``,
                 accesses to core-side registers  about 260 cycles after the       and so are the APB-side
-                end with ``apb_pslverr``         reset ends                       registers. Sums and updates in
-                                                                                  flight are lost, and core-side
-                                                                                  registers return to their reset
-                                                                                  values
-``apb_rst_n``   ``apb_pready`` low, an access    Until the second ``apb_clk``     The core keeps running, and
+                end with ``apb_pslverr``         reset ends. An access whose      registers. Sums and updates in
+                                                 setup phase falls within four    flight are lost, and core-side
+                                                 ``apb_clk`` cycles after the     registers return to their reset
+                                                 port rises can still end with    values
+                                                 ``apb_pslverr``
+``apb_rst_n``   ``apb_pready`` low, an access    Until the second ``apb_clk``     The core keeps running,
                 in flight is abandoned           edge after the port rises        core-side registers keep their
-                                                                                  values
-``eg_rst_n``    ``eg_valid`` low                 While the reset lasts. The       Rows wait in the staging queue
-                                                 credit count is then set to      and none is lost. Credits
+                                                                                  values, and ``apb_irq`` keeps
+                                                                                  following the core
+``eg_rst_n``    ``eg_valid`` low, after beats    Until the second or third edge   Rows wait in the staging queue
+                at up to three edges             after the port rises. The        or the egress register, and none
+                                                 credit count holds               is lost or sent twice. Credits
                                                  ``EGRESS_CREDITS`` (16)          returned during the reset are
-                                                                                  lost
+                                                 meanwhile and goes on from       lost
+                                                 there
 ==============  ===============================  ===============================  ===============================
 
-The adapter must discard beats that it sees at the first three edges after
-it asserts ``eg_rst_n``, and must return a credit only for a beat it has taken.
-A core reset alone keeps the egress credit count, so the adapter needs no
-reset when only the core is reset. The full behaviour is in *Interface of the
-reduce engine*, section Resets.
+``apb_rst_n`` must be the APB bus reset, which also resets the master. The
+adapter must take every beat that ``eg_valid`` shows, also at the first three
+edges after it asserts ``eg_rst_n``, and none is sent again. From the
+assertion it returns credits only for beats that come after the link reset
+has ended, and at the release it needs room for 16 beats besides those of the
+first three edges that it still holds. A core reset alone keeps the egress
+credit count, so the adapter needs no reset when only the core is reset. The
+full rule is in *Interface of the reduce engine*, section Link reset.
 
 Port budgets
 ------------

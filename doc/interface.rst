@@ -13,7 +13,7 @@ Parameters
 ==================  =======  ===========================================================
 Parameter           Default  Meaning
 ==================  =======  ===========================================================
-``BANKS``           8        number of bank partitions, 6 to 8
+``BANKS``           6        number of bank partitions, 6 to 8
 ``EGRESS_CREDITS``  16       credits held by the egress port after a link reset
 ==================  =======  ===========================================================
 
@@ -53,9 +53,11 @@ Port                          Dir    Width              Edge    Function
 
 All data ports are sampled and driven on the rising edge of their clock.
 The ingress and egress ports belong to ``core_clk`` and the APB ports to
-``apb_clk``. Every output is driven by a flop, except ``apb_prdata``,
-``apb_pready`` and ``apb_pslverr``, which come from flops through the reset
-gating described below.
+``apb_clk``. Every output is driven by a flop, except ``in0_ready``,
+``in1_ready``, ``eg_valid``, ``apb_prdata``, ``apb_pready`` and
+``apb_pslverr``, which come from flops gated by the synchronized resets
+described below, and ``scan_out``, which is tied low in the RTL until the
+flow stitches the chains.
 
 Ingress streams
 ---------------
@@ -74,10 +76,10 @@ including the same key in the same cycle.
 * while the core is in reset, and until every enabled bank has finished its
   initialization after that reset,
 * from the start of a flush until the flush is done,
-* while no bank is enabled,
 * while the stream's own queue has no room,
-* while the other stream holds an update that has waited 96 cycles or more
-  (the age limit).
+* from the 96th edge after the other stream accepted an update up to the
+  edge after that update leaves that stream's queue, both included (the age
+  limit).
 
 Order of additions
 ~~~~~~~~~~~~~~~~~~
@@ -114,12 +116,12 @@ Egress stream
 -------------
 
 A row leaves as one beat: ``eg_valid`` high for one cycle with ``eg_key``,
-``eg_sum`` and ``eg_pkg``. There is no ready. The engine sends only while it
-holds a credit; it spends one credit for each beat, and gets one back for each
-cycle in which ``eg_credit`` is high. After a link reset it holds
-``EGRESS_CREDITS`` credits. The adapter must return a credit only for a beat
-it has taken. The output bits other than ``eg_valid`` have no meaning while
-``eg_valid`` is low.
+``eg_sum`` and ``eg_pkg``. There is no ready, and the adapter must take every
+beat. The engine sends only while it holds a credit. It spends one credit for
+each beat and gets one back for each cycle in which ``eg_credit`` is high.
+After a link reset it holds ``EGRESS_CREDITS`` credits. The adapter must
+return a credit only for a beat it has taken. The output bits other than
+``eg_valid`` have no meaning while ``eg_valid`` is low.
 
 ``eg_pkg`` is entry ``(eg_key >> OWNER_SHIFT) & 63`` of the owner map (bits
 above 31 read as zero), as the map stands when the row enters the staging
@@ -131,9 +133,36 @@ banks is free. A key can leave more than once: each beat carries the sum of
 the updates accepted for that key since its previous beat.
 
 ``eg_valid`` is low while the core is in reset and while the link is in
-reset. The credit count and the ``eg_credit`` input belong to the link: only
+reset. The credit count and the ``eg_credit`` input belong to the link. Only
 ``eg_rst_n`` sets the count to ``EGRESS_CREDITS``, and it keeps counting
 through a core reset alone.
+
+Link reset
+~~~~~~~~~~
+
+The adapter resets the link with ``eg_rst_n``. The engine decides which
+beats are sent, and the adapter follows it:
+
+* Every edge at which ``eg_valid`` is high carries one beat, and the adapter
+  takes it, also at the edges after it asserts ``eg_rst_n``. No beat is sent
+  again. A row that has not been shown waits in the staging queue or the
+  egress register through the link reset, so no row is lost or sent twice,
+  whatever the phase of ``eg_rst_n``.
+* After ``eg_rst_n`` falls, beats can still come at the first three edges
+  (at the first two unless the first edge misses the fall). From then on
+  ``eg_valid`` stays low until the link reset has ended, at the second or
+  third edge after ``eg_rst_n`` rises.
+* While the link reset lasts, the engine holds its credit count at
+  ``EGRESS_CREDITS``, and credits returned meanwhile are lost. After it the
+  count goes on from ``EGRESS_CREDITS``. Once the adapter has asserted
+  ``eg_rst_n``, it returns no credit for a beat taken before the fall or at
+  the first three edges after it, since the credits still owed then are
+  forgotten. It returns one credit for each later beat, which can only come
+  after the link reset has ended.
+* When the adapter releases ``eg_rst_n``, it must have room for
+  ``EGRESS_CREDITS`` beats besides any beats from those first three edges
+  that it still holds. The third can arrive after a release at the minimum
+  width.
 
 Resets
 ------
@@ -154,15 +183,22 @@ Reset           Clock         Effect of this reset alone
 ``core_rst_n``  ``core_clk``  Discards every sum and every update in flight, including rows in the
                               staging queue. Returns the owner map, ``OWNER_SHIFT``, bank enables,
                               error counters, error log, interrupt status and injection to their
-                              reset values. ``inN_ready`` and ``eg_valid`` are low during the reset;
-                              after it every bank initializes (about 260 cycles) and then ingress
-                              opens. APB accesses to core-side registers end with ``apb_pslverr``
-                              until the core has left reset. The egress credit count is kept.
-``apb_rst_n``   ``apb_clk``   Clears the APB-side registers and abandons an access in flight.
-                              ``apb_pready`` is low until the APB logic has left reset. The core
-                              keeps running, and core-side registers keep their values.
-``eg_rst_n``    ``core_clk``  Sets the credit count to ``EGRESS_CREDITS`` and holds ``eg_valid``
-                              low while it lasts. Rows wait in the staging queue and are not lost.
+                              reset values. ``inN_ready`` and ``eg_valid`` are low during the reset.
+                              After it every bank initializes (about 260 cycles), and then ingress
+                              opens. APB accesses to core-side registers end with ``apb_pslverr``,
+                              and an access whose setup phase falls within four ``apb_clk`` cycles
+                              after ``core_rst_n`` rises can still end that way. The egress credit
+                              count is kept.
+``apb_rst_n``   ``apb_clk``   Resets the APB-side logic and abandons an access in flight, and a
+                              write in that access may or may not take effect. ``apb_pready`` is
+                              low until the APB logic has left reset. The core keeps running,
+                              core-side registers keep their values, and ``apb_irq`` keeps
+                              following the core's level. This is the APB bus reset (AMBA's
+                              ``PRESETn``) and must also reset the master, so no transfer is held
+                              or started while it is low.
+``eg_rst_n``    ``core_clk``  Holds the credit count at ``EGRESS_CREDITS`` and ``eg_valid`` low
+                              while it lasts. Rows wait in the staging queue or the egress
+                              register, and none is lost or sent twice (see Link reset).
 ==============  ============  ===================================================================
 
 Each reset port must stay low for at least the time below.
@@ -179,16 +215,13 @@ Every width allows for the first edge missing the fall, so the logic can be
 reset at one edge fewer than the width. One edge resets the APB and link
 logic fully. The banks take the core reset two edges after the rest of the
 core, which ignores their outputs only while its own reset lasts, so the core
-logic needs two reset edges. The core reset must also outlast the two ``apb_clk``
-cycles in which the APB side can still take a core-side answer that it saw
-before the reset, because the core replaces that answer with an error as it
-leaves reset. With one ``core_clk`` cycle for a lost edge and one for the
-capture window, that is two ``apb_clk`` cycles and two ``core_clk`` cycles,
-or 18 ``core_clk`` cycles at the nominal clocks.
-
-The adapter must discard beats that it sees at the first three edges after it
-asserts ``eg_rst_n``, since they were sent before the engine saw the reset.
-Only the first two can carry a beat unless the first edge misses the fall.
+logic needs two reset edges. The core holds its last answer to the APB side
+unchanged through a core reset and can replace it with an error only as it
+leaves reset. The core reset must therefore outlast the two ``apb_clk``
+cycles in which the APB side can still take an answer that it saw before the
+reset. With one ``core_clk`` cycle for a lost edge and one for the capture
+window, that is two ``apb_clk`` cycles and two ``core_clk`` cycles, or 18
+``core_clk`` cycles at the nominal clocks.
 
 A core-side access that the core has not answered when it enters reset ends
 with ``apb_pslverr``, and one that it answered just before can end with that
@@ -206,10 +239,10 @@ The APB port follows AMBA APB (version 2.0 with ``pready`` and
 ``apb_penable`` and ``apb_pready`` are high. ``apb_pstrb`` and ``apb_pprot``
 are not provided: every write is a whole word. An access to an address not in
 the table below, a write to a read-only register, or an access to a core-side
-register while the core is in reset, ends with ``apb_pslverr`` and changes
-nothing. Core-side registers take about four ``apb_clk`` cycles because they
-cross to the core clock and back; APB-side registers answer in the first
-access cycle.
+register while the core is in reset (as bounded under Resets), ends with
+``apb_pslverr`` and changes nothing. Core-side registers take about four
+``apb_clk`` cycles because they cross to the core clock and back; APB-side
+registers answer in the first access cycle.
 
 ``apb_irq`` is high while any bit of ``IRQ_STATUS`` that is also set in
 ``IRQ_ENABLE`` is high, synchronized to ``apb_clk``.
@@ -251,10 +284,10 @@ Bits not named below read as zero and ignore writes.
    flush has completed since the last core reset.
 
 ``BANK_ENABLE``
-   Bit b enables bank b. A write takes effect when the next flush completes,
-   when every bucket is empty, so no row is stranded in a bank that stops.
-   With all bits clear, the change is refused and ``BANK_ACTIVE`` keeps its
-   value at that flush.
+   Bit b enables bank b. A write takes effect at the end of the first flush
+   that completes after it, a running one included. Every bucket is empty
+   then, so no row is stranded in a bank that stops. With all bits clear,
+   the change is refused and ``BANK_ACTIVE`` keeps its value at that flush.
 
 ``BANK_ACTIVE``
    The enables in force. A disabled bank receives no update and its clock is
@@ -300,15 +333,17 @@ the clear, so the counter then reads their number. Each event sets its
    an update, a sweep or a correction has that bit inverted; the check bits
    are updated as if it had not been, so the word then holds exactly one bit
    in error. ``ARM`` clears itself when the word is written. An injection
-   for an inactive bank waits until the bank is active again. Writing
-   ``INJECT`` with ``ARM`` clear does not withdraw an injection that has
-   already reached an active bank, and a bank number of ``BANKS`` or more is
-   never used, so ``ARM`` then stays set. Bit 32 of a
+   for an inactive bank waits until the bank is active again. A write with
+   ``ARM`` set withdraws an injection that any other bank holds and has not
+   yet used. A write with ``ARM`` clear reads back as written, although an
+   injection that has reached an active bank stays pending. A bank number of
+   ``BANKS`` or more is never used, so ``ARM`` then stays set. Bit 32 of a
    lane word is its parity and bit 33 is unused, so inverting lane bit 33
    has no effect.
 
 ``CREDITS``
-   Bits 5:0: the egress credit count.
+   Bits 5:0: the egress credit count. It reads ``EGRESS_CREDITS`` while a
+   link reset lasts.
 
 ``OWNER_MAP[i]``
    Bits 2:0: the package that owns keys whose index is i. The reset value of
@@ -319,8 +354,10 @@ Flush
 
 Writing ``CONTROL.FLUSH`` closes both ingress ports at once. The engine
 sends every update that it has accepted to its bank, waits until each bank has
-written all of them, and then sweeps every enabled bank. A sweep reads each
-bucket, sends a valid row to egress and leaves the bucket empty. When every
+written all of them, and then sweeps every enabled bank. A sweep reads the
+buckets of its bank in order from 0 to 255, sends each valid row to egress
+and leaves the bucket empty. A bank's swept rows therefore leave in bucket
+order, after the rows that collisions evicted before the sweep. When every
 bank has swept, every eviction buffer and the staging queue are empty and the
 last row has left the egress port, ``STATUS.FLUSH_BUSY`` falls,
 ``STATUS.FLUSH_DONE`` and ``IRQ_STATUS.FLUSH_DONE`` rise, pending bank enables
@@ -340,16 +377,18 @@ two or more words of one block of one SRAM fail, each row that holds a failing
 word is lost: it is written empty, its updates are gone, and ``ERR_LOST``
 counts it. An even number of flipped bits in one word is not detected.
 
-A failing word is found when an update reads it. The bank then rereads the
-block in all nine SRAMs and decides from that scan, SRAM by SRAM, whether to
-correct or to lose. A word whose upset lands during the scan counts with the
-others if the scan has not yet read it. When a block is lost, a second pass
+A failing word is found when an update or a flush sweep reads it. The bank
+then rereads the block in all nine SRAMs and decides from that scan, SRAM by
+SRAM, whether to correct or to lose. A word whose upset lands during the scan
+counts with the others if the scan has not yet read it. When a block is lost, a second pass
 writes empty every row whose word fails parity at that pass, including a
 word upset after the scan, and rebuilds the check bits from what the block
 then holds, leaving the emptied rows out. Each such row is counted in
-``ERR_LOST`` and reported. An upset in a word that the scan or the second
-pass has already read stays until an update reads that word, which starts a
-recovery of its own.
+``ERR_LOST`` and reported. The second pass runs from the block's lowest
+bucket, so lost events come in bucket order, and where the recovery corrects
+nothing, a cleared ``ERR_LOG`` names the lowest lost bucket. An upset in a
+word that the scan or the second pass has already read stays until an update
+or a sweep reads that word, which starts a recovery of its own.
 
 Where requests meet
 -------------------
@@ -366,13 +405,15 @@ Two keys in one bucket                         The later update evicts the row o
 Flush against traffic                          Updates accepted before the flush write are added and drained
                                                by it. Ingress stays closed until the flush is done.
 Flush written while a flush runs               Ignored.
-``BANK_ENABLE`` written during traffic         Takes effect at the end of the next flush.
+``BANK_ENABLE`` written during traffic         Takes effect at the end of the first flush that completes after
+                                               it, a running one included.
 ``OWNER_MAP`` written during traffic           A row takes the entry in force when it enters the staging queue.
                                                The order against rows in flight is free.
 APB access against core reset                  Ends with ``apb_pslverr``; see Resets.
 Upset in a block under recovery                Judged by when the recovery reads it; see Error protection.
 ``eg_credit`` against core reset               Counted; the credit count belongs to the link.
-``eg_credit`` against link reset               Lost; the count is set to ``EGRESS_CREDITS`` when the reset ends.
+``eg_credit`` against link reset               Lost. The count holds ``EGRESS_CREDITS`` while the reset lasts.
 Error in a row that a flush is draining        Corrected first; the row leaves with the corrected sums.
-Injection armed twice                          The second write replaces the first if it was not yet used.
+Injection armed twice                          The second write replaces the first if it was not yet used,
+                                               for the same bank or another.
 =============================================  ================================================================

@@ -119,8 +119,8 @@ update of the same cycle. A bank that takes both writes the older first
 (DR-13).
 
 The age limit keeps stamps from wrapping: while one stream holds an update
-that has waited 96 cycles or more, the other stream stops accepting. All
-waiting updates are then within 128 cycles of each other, so the 8-bit
+that it accepted 96 or more edges before, the other stream's ready is low.
+All waiting updates are then within 128 cycles of each other, so the 8-bit
 comparison is exact.
 
 Top: egress
@@ -139,12 +139,13 @@ meet. The staging queue has six entries, enough to cover the three cycles at
 one row per cycle.
 
 The owner map (64 entries of 3 bits) gives the package as a row enters the
-staging queue. The egress register takes the queue head while the credit
-count, less the beat on the port in this cycle, is above zero, and keeps its
-row while a link reset closes the port. The count and the ``eg_credit`` input register are reset only
-by the link reset. A beat spends a credit exactly when the registered
-``eg_valid`` is high, so a reset that closes the port never leaves the count
-and the port disagreeing (DR-11).
+staging queue. The egress register takes the queue head while the link is out
+of reset and the credit count, less the beat on the port in this cycle, is
+above zero, and it keeps its row while a link reset closes the port. The
+count and the ``eg_credit`` input register are held at ``EGRESS_CREDITS`` and
+zero while the link reset lasts, and no other reset touches them. A beat
+spends a credit exactly when the registered ``eg_valid`` is high, so a reset
+that closes the port never leaves the count and the port disagreeing (DR-11).
 
 Top: flush, registers and resets
 --------------------------------
@@ -220,8 +221,8 @@ Port                    Dir  Width  Function
 ``ctl_flush_done``      out  1      sweep finished and eviction buffer empty; falls by the
                                     second edge after ``ctl_flush``, reset value 0
 ``ctl_inject_arm``      in   1      one-cycle pulse: arm an injection
-``ctl_inject_select``   in   1      level: this bank is named by the last armed write, and
-                                    an injection is dropped while it is low
+``ctl_inject_select``   in   1      level: the last ``INJECT`` write with ``ARM`` set named this
+                                    bank. A pending injection is dropped while it is low
 ``ctl_inject_sram``     in   4      SRAM, 0 key, 1 to 8 lanes
 ``ctl_inject_bit``      in   6      bit to invert, 0 to 33
 ``ctl_inject_done``     out  1      one-cycle pulse: the armed injection was written
@@ -318,10 +319,11 @@ After reset the bank writes all nine words of every bucket to zero (empty, good
 parity), one bucket per cycle, clears its check bits and raises
 ``ctl_init_done``. A sweep operation reads a bucket like an update, sends a
 valid row to the eviction buffer and writes the key word to zero; the lane
-words are not written. The sweep issues one bucket per two cycles. The sweep
-counter advances only when a sweep read has passed stage C with no parity
-error; after a recovery the sweep restarts at the failing bucket, so every
-row is drained with corrected data before ``ctl_flush_done`` (DR-14).
+words are not written. The sweep issues buckets 0 to 255 in order, one per
+two cycles. The sweep counter advances only when a sweep read has passed
+stage C with no parity error; after a recovery the sweep restarts at the
+failing bucket, so every row is drained with corrected data before
+``ctl_flush_done`` (DR-14).
 
 The sweep writes the key word of every bucket, empty ones included, so an
 armed key-SRAM injection is used by the first sweep step. Updates wait while a
