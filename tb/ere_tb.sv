@@ -428,6 +428,7 @@ module ere_tb;
     u_scoreboard.banks = banks;
     u_scoreboard.clear_state();
     u_adapter.credits = egress_credits;
+    u_adapter.available = egress_credits;
     $display("engine with %0d banks and %0d egress credits", banks, egress_credits);
   endtask
 
@@ -1145,6 +1146,7 @@ module ere_tb;
     wait_drained(20);
     reg_expect(REG_CREDITS, egress_credits, "CREDITS after the link reset");
 
+    link_reset_traffic();
     link_reset_streaming();
     apb_cut_reads();
     short_core_reset();
@@ -1158,6 +1160,63 @@ module ere_tb;
     link_reset_minimum(LINK_RESET_MIN - 1, 0.05, 0.95, "link reset with its first edge lost");
     apb_reset_minimum(APB_RESET_MIN, 0.33, 0.33, "APB reset of the minimum width");
     apb_reset_minimum(APB_RESET_MIN - 1, 0.05, 0.95, "APB reset with its first edge lost");
+  endtask
+
+  // Four link resets of four cycles while rows leave at about one a cycle,
+  // each followed by 200 cycles of traffic. Every row must leave exactly
+  // once. The second reset falls at an edge that misses it, so the engine
+  // can still send at the third edge after the fall.
+  task automatic link_reset_traffic();
+    longint unsigned late [1:3];
+    longint unsigned forgotten;
+    longint unsigned beats;
+    longint unsigned lost;
+    real phase;
+    string fall;
+
+    make_pool(20000);
+    push_pool(1200);
+    u_adapter.return_delay = 1;
+    lost = u_scoreboard.lost_rows;
+    wait_cycles(400);
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      expect_traffic($sformatf("link reset %0d in traffic", pulse));
+      for (int n = 1; n <= 3; n++) begin
+        late[n] = u_adapter.late_beats[n];
+      end
+      forgotten = u_adapter.forgotten;
+      if (pulse == 1) begin
+        fall = "at an edge, which misses it";
+        link_pulse_missed(4);
+      end else begin
+        phase = 0.02 + 0.96 * real'($urandom_range(1000)) / 1000.0;
+        fall = $sformatf("at %0.3f of a cycle", phase);
+        link_pulse(4, phase, phase);
+      end
+      beats = u_adapter.beats;
+      wait_cycles(200);
+      $display("link reset %0d in traffic, fall %s: beats at edges 1 to 3 after it %0d %0d %0d, %0d %s",
+               pulse, fall, u_adapter.late_beats[1] - late[1], u_adapter.late_beats[2] - late[2],
+               u_adapter.late_beats[3] - late[3], u_adapter.forgotten - forgotten,
+               $sformatf("credits forgotten, %0.3f beats a cycle after it", real'(u_adapter.beats - beats) / 200.0));
+
+      // rows leave at every edge, so only a missed edge lets one out at the third
+      if (pulse == 1 && u_adapter.late_beats[3] == late[3]) begin
+        fail("link reset at an edge: no beat at the third edge after the fall, so that edge saw it");
+      end
+    end
+    wait_drained(20);
+    flush();
+    $display("link resets in traffic: %0d rows lost", u_scoreboard.lost_rows - lost);
+    if (u_scoreboard.lost_rows != lost || u_scoreboard.held() != 0 || u_scoreboard.owed() != 0) begin
+      fail($sformatf("link resets in traffic: %0d rows lost, %0d held and %0d owed after the flush",
+                     u_scoreboard.lost_rows - lost, u_scoreboard.held(), u_scoreboard.owed()));
+    end
+    while (u_adapter.owed() > 0) begin
+      @(posedge core_clk);
+    end
+    wait_cycles(8);
+    reg_expect(REG_CREDITS, egress_credits, "CREDITS after link resets in traffic");
   endtask
 
   // Link reset while a flush streams rows out, so the egress register holds
@@ -1346,6 +1405,17 @@ module ere_tb;
     u_adapter.eg_rst_n = 1'b0;
     repeat (samples) @(posedge core_clk);
     #(core_period * rise);
+    u_adapter.eg_rst_n = 1'b1;
+  endtask
+
+  // A fall that the first edge misses: the port changes at the instant of
+  // the edge, after the engine's flops have sampled it. It rises at the
+  // instant of an edge the given cycles later, and that edge sees it.
+  task automatic link_pulse_missed(input int unsigned cycles);
+    @(posedge core_clk);
+    #(core_period * 0.5);
+    u_adapter.fall_at_edge = 1'b1;
+    repeat (cycles + 1) @(posedge core_clk);
     u_adapter.eg_rst_n = 1'b1;
   endtask
 
@@ -1754,6 +1824,41 @@ module ere_tb;
     protect_drain_flip($urandom_range(banks - 1));
     protect_held_flip($urandom_range(banks - 1));
     protect_armed_in_rebuild($urandom_range(banks - 1));
+    protect_armed_twice(0, banks - 1);
+  endtask
+
+  // Injection armed for one bank and then, before any update reaches that
+  // bank, for another. The second write replaces the first, so only the
+  // second bank's word is flipped and corrected.
+  task automatic protect_armed_twice(input int first, input int second);
+    logic [31:0] keys [2];
+    int buckets [2];
+    int banks_used [2];
+    banks_used = '{first, second};
+    flush();
+    for (int i = 0; i < 2; i++) begin
+      buckets[i] = $urandom_range(255);
+      keys[i] = key_in(banks_used[i], buckets[i], all_banks);
+      update(keys[i]);
+    end
+    inject(first, 7, 8);
+    wait_cycles(12);
+    inject(second, 7, 8);
+    $display("injection armed for bank %0d, then for bank %0d: rows in buckets %0d and %0d", first,
+             second, buckets[0], buckets[1]);
+
+    // the first update of each writes its word, the second reads it
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 2; i++) begin
+        update(keys[i]);
+      end
+    end
+    wait_cycles(60);
+    reg_expect(REG_ERR_CORRECTED, 32'd1, "ERR_CORRECTED after an injection armed twice");
+    reg_expect(REG_ERR_LOST, 32'd0, "ERR_LOST after an injection armed twice");
+    reg_expect(REG_ERR_LOG, log_entry(1'b0, second, 7, buckets[1]), "ERR_LOG after an injection armed twice");
+    reg_expect(REG_INJECT, inject_used(second, 7, 8), "INJECT after an injection armed twice");
+    clear_errors();
   endtask
 
   // Three different rows of one block

@@ -64,6 +64,7 @@ module ere_tb_scoreboard (
   longint unsigned cycle;
   longint unsigned accepted [2];
   longint unsigned rows;
+  longint unsigned lost_rows;
   longint unsigned last_accept;
   longint unsigned last_taken [2];
   int unsigned failures;
@@ -84,6 +85,7 @@ module ere_tb_scoreboard (
     accepted[0] = 0;
     accepted[1] = 0;
     rows = 0;
+    lost_rows = 0;
     last_accept = 0;
     last_taken[0] = 0;
     last_taken[1] = 0;
@@ -179,6 +181,7 @@ module ere_tb_scoreboard (
   function automatic void finish_flush();
     if (owed() != 0) begin
       fail($sformatf("flush ended with %0d rows not sent", owed()));
+      lost_rows += longint'(owed());
       swept.delete();
       for (int b = 0; b < MAX_BANKS; b++) begin
         evicted[b].delete();
@@ -265,6 +268,7 @@ module ere_tb_scoreboard (
   function automatic void check_row(input logic [31:0] key, input logic [255:0] sum,
                                     input logic [2:0] pkg);
     int bank;
+    int index;
     row_t expected;
     bank = bank_of(key, active);
     rows++;
@@ -275,11 +279,24 @@ module ere_tb_scoreboard (
       start_flush(flush_since);
     end
     if (evicted[bank].size() > 0) begin
-      expected = evicted[bank].pop_front();
-      if (expected.key != key) begin
-        fail($sformatf("bank %0d sent key %08h, expected evicted key %08h", bank, key, expected.key));
+      // a later eviction of the bank first: the rows ahead of it are lost
+      index = -1;
+      foreach (evicted[bank][i]) begin
+        if (evicted[bank][i].key == key) begin
+          index = i;
+          break;
+        end
+      end
+      if (index < 0) begin
+        fail($sformatf("bank %0d sent key %08h, expected evicted key %08h", bank, key, evicted[bank][0].key));
         return;
       end
+      repeat (index) begin
+        expected = evicted[bank].pop_front();
+        fail($sformatf("evicted row %08h of bank %0d lost, row %08h came after it", expected.key, bank, key));
+        lost_rows++;
+      end
+      expected = evicted[bank].pop_front();
     end else if (swept.exists({3'(bank), key})) begin
       expected = swept[{3'(bank), key}];
       swept.delete({3'(bank), key});

@@ -216,6 +216,71 @@ module tb_ere_core_regs;
     end
   endtask
 
+  // The held answer must not change while the core is in reset with the
+  // request high, since the APB side can still take it
+  logic        answer_watch = 1'b0;
+  logic [31:0] answer_data;
+  logic        answer_error;
+
+  always @(posedge clk) begin
+    if (answer_watch && (read_data !== answer_data || read_error !== answer_error)) begin
+      fail($sformatf("answer changed in reset with the request high: read_data 0x%08h to 0x%08h, read_error %b to %b",
+                     answer_data, read_data, answer_error, read_error));
+    end
+    answer_watch = !rst_n && request;
+    answer_data = read_data;
+    answer_error = read_error;
+  end
+
+  // A read answered, then a core reset of 24 cycles with the request still
+  // high. The answer holds through the reset, and the error replaces it at
+  // the first edge after the release.
+  task automatic answer_through_reset(logic [9:0] word, logic [31:0] expected);
+    logic [31:0] held;
+    @(negedge clk);
+    hold_addr = word;
+    hold_wdata = '0;
+    hold_write = 1'b0;
+    request = 1'b1;
+    request_cycle = cycle;
+    do begin
+      @(negedge clk);
+    end while (!acknowledge && cycle < request_cycle + 20);
+    held = read_data;
+    if (!acknowledge || read_error || held !== expected) begin
+      fail($sformatf("held answer: acknowledge %b, read_error %b, read_data 0x%08h, expected 0x%08h",
+                     acknowledge, read_error, held, expected));
+    end
+
+    rst_n = 1'b0;
+    repeat (24) begin
+      @(negedge clk);
+    end
+    if (read_data !== held || read_error !== 1'b0) begin
+      fail($sformatf("answer at the end of the reset: read_data 0x%08h, read_error %b", read_data, read_error));
+    end
+    rst_n = 1'b1;
+    @(negedge clk);
+    if (acknowledge !== 1'b1 || read_error !== 1'b1 || read_data !== 32'd0) begin
+      fail($sformatf("answer after the release: acknowledge %b, read_error %b, read_data 0x%08h", acknowledge,
+                     read_error, read_data));
+    end
+
+    request = 1'b0;
+    acknowledge_cycle = cycle;
+    while (acknowledge && cycle < acknowledge_cycle + 20) begin
+      @(negedge clk);
+    end
+    if (acknowledge) begin
+      fail("acknowledge stays high after a reset under a held answer");
+    end
+    corrected_model = 0;
+    lost_model = 0;
+    status_model = '0;
+    enable_model = '0;
+    log_model = '0;
+  endtask
+
   // Compare every modelled register with the RTL, after the event pipeline
   // has drained
   task automatic check_state(string where);
@@ -458,6 +523,13 @@ module tb_ere_core_regs;
     enable_model = '0;
     log_model = '0;
     check_state("after second reset");
+
+    // A core reset under a held answer
+    report(8'b0010_0100, 8'b0000_0100);
+    check_state("events before a reset under a held answer");
+    answer_through_reset(ERR_LOG, log_model);
+    idle(2);
+    check_state("after a reset under a held answer");
 
     $display("events %0d, cycles %0d, simulated %0.1f us", events_driven, cycle, ($realtime - start) / 1000.0);
     if (errors == 0) begin
