@@ -106,54 +106,85 @@ banks with their eviction buffers, ``evt_avail``, pin grant and output
 register, the arbiter with its per-bank counts and staging reservations, the
 three-cycle path from grant to staging queue, the egress register, the credit
 count and ``eg_credit`` input register, the two-flop synchronizers of
-``core_rst_n`` and ``eg_rst_n``, the flush sequencer, and the adapter. The
-adapter buffers at most ``EGRESS_CREDITS`` rows, returns one credit per cycle
-for a row it has taken, and may assert ``eg_rst_n`` at any time, which drops
-its buffer. Rows carry no data here, only their number matters.
+``core_rst_n`` and ``eg_rst_n``, the flush sequencer, and the adapter. Rows
+carry no data here, only their number matters.
+
+The first flop of the ``eg_rst_n`` synchronizer can miss a change of the port
+at the first edge after it and take it at the next, as any flop that samples
+an asynchronous input can. The model makes this a free choice at every such
+edge, so a fall and a rise are each taken at the first or the second edge.
+The ``core_rst_n`` synchronizer samples its port cleanly.
+
+The adapter keeps to the link reset contract of *Interface of the reduce
+engine*, section Link reset. It takes every beat, also at the edges after it
+asserts ``eg_rst_n``, and passes its oldest row on whenever it chooses. Each
+row passed on returns one credit, except rows taken before the fall or at the
+first three edges after it, which return none. When the adapter asserts
+``eg_rst_n`` it forgets the credits it still owes. It releases the port after
+the minimum low time, but only once it has room for ``EGRESS_CREDITS`` rows
+beside the rows it holds, and a release at the minimum low time also keeps
+room for a beat at the third edge. With a credit count of 2 and four entries,
+for example, it can release at the second edge after the fall while it holds
+one row, and at a later edge while it holds two.
 
 The checks are:
 
-* The adapter buffer never overflows, and the adapter sees no beat later
-  than the second edge after it asserted ``eg_rst_n``.
-* While the link is out of reset, the count plus the adapter's rows plus the
-  credits on their way back equals ``EGRESS_CREDITS``. A beat never leaves with
-  a zero count and no credit raises the count above ``EGRESS_CREDITS``.
-* No row leaves the engine except through the port or by a core reset.
+* Every row made is passed on by the adapter exactly once or discarded by a
+  core reset. The model counts the rows that have gone either way and checks
+  that with the rows in the engine and in the adapter they add up to the rows
+  made.
+* A beat comes at the third edge after ``eg_rst_n`` falls at the latest,
+  unless the link reset has ended. The adapter never holds more rows than its
+  entries, nor more credited rows than ``EGRESS_CREDITS``.
+* While the port is open, the rows the adapter holds plus the count plus the
+  credits on their way back never exceed the adapter's entries, so every beat
+  that the count allows finds room.
+* While the link is out of reset, the count plus the adapter's credited rows
+  plus the credits on their way back equals ``EGRESS_CREDITS``. A beat never
+  leaves with a zero count and no credit raises the count above
+  ``EGRESS_CREDITS``.
 * The staging queue never overflows, a bank is granted only when it holds a
   row, and ``ctl_flush`` never reaches a bank that is still sweeping.
 * At flush done no row is left in a bank, on its way or in the staging queue
   or egress register.
-* From every state a pending flush can complete, and the egress can drain
-  with every credit back at the engine (rumur liveness properties).
+* No state is stuck, and from every state a pending flush can complete and
+  the egress can drain with every row passed on and every credit back at the
+  engine (rumur liveness properties).
 
-Seven cover properties (a completed flush, a beat dropped in the link reset
-window, the egress register held by a link reset, the arbiter waiting for a
-staging entry, rows discarded by a core reset, credits returned during a core
-reset, a link reset during a flush) must each be reached.
+Eight cover properties (a completed flush, a beat taken in the link reset
+window, a beat at the third edge after a release at the minimum low time, the
+egress register held by a link reset, the arbiter waiting for a staging
+entry, rows discarded by a core reset, credits returned during a core reset,
+a link reset during a flush) must each be reached. The third needs the
+synchronizer to miss the fall.
 
-==================  ==========  =====
-Quantity            Design      Model
-==================  ==========  =====
-``EGRESS_CREDITS``  16          2
-Staging entries     6           2
-Banks               6 to 8      2
-Eviction buffer     6           2
-Rows per run        unbounded   3
-Core resets         unbounded   1
-Link resets         unbounded   2
-==================  ==========  =====
+==================  =============  =====
+Quantity            Design         Model
+==================  =============  =====
+``EGRESS_CREDITS``  16             2
+Adapter entries     at least 16    4
+Staging entries     6              2
+Banks               6 to 8         2
+Eviction buffer     6              2
+Rows per run        unbounded      3
+Core resets         unbounded      1
+Link resets         unbounded      2
+==================  =============  =====
 
 Runs
 ----
 
 Safety properties are checked at the sizes above. rumur proves liveness on
-one thread after the search, which at those sizes took 775 s for the bank and
-235 s for the egress in a single run each, so ``make model`` proves the drain
-properties at reduced sizes instead. The bank needs two of them, one with room
-for an update to wait for a claim (three updates and a FIFO of three) and one
-with room for a lost row (two upsets). A further bank run allows three upsets,
-which is what it takes for an upset to strike while a recovery runs. Every
-run uses four threads and a limit of 300 s.
+one thread after the search, which at those sizes took 775 s for the bank, and
+466 s for the egress even with a single link reset (532,234 states, no error),
+so ``make model`` proves the drain properties at reduced sizes instead. The
+bank needs two of them, one with room for an update to wait for a claim (three
+updates and a FIFO of three) and one with room for a lost row (two upsets). The
+egress needs two as well, both with one link reset: three rows without a core
+reset, and two rows with one. A further bank run allows three upsets, which is
+what it takes for an upset to strike while a recovery runs. Every run uses four
+threads and a limit of 300 s. A drain run leaves out the cover properties that
+its size cannot reach.
 
 =========================  ===========================================  ==========  ======
 Run                        Size                                         States      Time
@@ -162,13 +193,16 @@ bank_pipeline              as above, no liveness                        9,948,05
 bank_pipeline_drain        3 updates, FIFO of 3, 1 upset                298,118     16 s
 bank_pipeline_drain_loss   2 updates                                    348,692     17 s
 bank_pipeline_upsets       2 updates, 3 upsets, no liveness             1,583,284   9 s
-egress_link                as above, no liveness                        602,871     21 s
-egress_link_drain          1 link reset                                 315,367     116 s
+egress_link                as above, no liveness                        1,246,467   80 s
+egress_link_drain          1 link reset, no core reset                  77,525      51 s
+egress_link_drain_core     2 rows, 1 link reset                         134,704     127 s
 =========================  ===========================================  ==========  ======
 
-The times are from one run of ``make model`` on the project's 15-core
-machine, which took 293 s in all. Generating and compiling a verifier adds
-about 7 s to each run.
+The bank times are from one run of ``make model`` on the project's 15-core
+machine, which took 293 s in all. The egress times are from one run of its
+three checks on the same machine, which took 265 s while a layout run used
+about half of the cores. Generating and compiling a verifier adds about 7 s
+to each run.
 
 ``make model-mutants`` runs each model once with a rule that is known to be
 wrong, and passes only if both fail. The bank takes its spacing-4 operand from
@@ -245,25 +279,30 @@ reading was made, and it shows what happened.
        eviction buffer was empty before the edge.
      - Without the in-flight condition it still holds, but only because the
        grant loop (4 edges) outlasts the last sweep's write (3 edges after C).
-   * - The egress register is loaded only while the count less the beat now
-       on the port is above zero.
+   * - The egress register is loaded only while the count, plus a credit in
+       the ``eg_credit`` input register, less the beat now on the port is
+       above zero, and never while the link reset lasts.
      - Loading while the count is above zero, and spending the credit when
-       ``eg_valid`` is high, sends a second beat on the last credit and
-       overflows the adapter (13 edges).
+       ``eg_valid`` is high, loads a row behind the beat that spends the last
+       credit. That row goes out with no credit left, and the adapter holds
+       three credited rows against two credits (13 edges).
    * - A beat spends its credit when ``eg_valid`` is high at the port, after
        the gating by both synchronized resets.
      - Counting the egress register before the gating loses a credit each
        time a core reset closes the port under a loaded register (8 edges).
    * - The egress register keeps its row while a link reset closes the port.
      - Clearing it loses a row, which the interface rules out (8 edges).
-   * - ``eg_rst_n`` stays low for at least two ``core_clk`` cycles, and the
-       adapter discards beats it sees at the first two edges after asserting
-       it. The model samples the port cleanly at every edge. Where the first
-       edge misses the fall, the window is one edge longer, which is why
-       *Interface of the reduce engine* asks the adapter for three.
-     - A one-cycle pulse, or an adapter that takes those beats, leaves rows
-       in its new buffer that the reset count does not know about, so
-       credits are created (9 and 10 edges).
+   * - ``eg_rst_n`` stays low for at least two ``core_clk`` cycles. The
+       adapter takes every beat, returns no credit for rows taken before the
+       fall or at the first three edges after it, and releases the port only
+       with room for ``EGRESS_CREDITS`` rows beside those it holds, counting
+       a beat that can still come at the third edge.
+     - An adapter that discards the beats at those edges loses their rows,
+       because the engine never sends a row again (8 edges). One that credits
+       a beat at the third edge creates a credit when the first edge misses
+       the fall (9 edges), and passes if the synchronizer never misses.
+       Releasing without room for that beat lets the count promise more rows
+       than the adapter has room for (14 edges, two link resets).
    * - A bank's ``ctl_flush_done`` rises from its buffer state before the
        edge, and the sequencer waits for the staging queue only after every
        bank is done.
@@ -288,6 +327,11 @@ at two updates with two, not at four with two.
 
 The egress model counts rows and credits but carries no row contents, so the
 order of rows is not checked here (the bank model checks it within a bank).
-The banks' sweeps and the emptying of the ingress queues are single choices
-of the surroundings. Resets are bounded to one core reset and two link resets
-per run, and ``make model`` proves the drain properties with one link reset.
+For the same reason a lost row and a doubled row in one run would cancel in
+the count, although the model has no path that copies a row. Three rows
+cannot fill four adapter entries, so the adapter's overflow check cannot fail
+at this size, and the room check above stands in for it. The banks' sweeps
+and the emptying of the ingress queues are single choices of the
+surroundings. Resets are bounded to one core reset and two link resets per
+run, and ``make model`` proves the drain properties with one link reset, and
+with a core reset only at two rows.

@@ -28,8 +28,13 @@ bank_pipeline_upsets_EDIT := s/^  UPDATES: 4;/  UPDATES: 2;/; s/^  MASKS: 16;/  
 egress_link_SOURCE := egress_link
 egress_link_EDIT := $(MODEL_NO_LIVENESS)
 
+# two drain runs with one link reset: three rows without a core reset, and two
+# rows with one
 egress_link_drain_SOURCE := egress_link
-egress_link_drain_EDIT := s/^  LINK_RESETS: 2;/  LINK_RESETS: 1;/
+egress_link_drain_EDIT := s/^  LINK_RESETS: 2;/  LINK_RESETS: 1;/; s/^  CORE_RESETS: 1;/  CORE_RESETS: 0;/; /^cover "rows discarded by a core reset"/,/;$$/d; /^cover "credits returned during a core reset"/,/;$$/d
+
+egress_link_drain_core_SOURCE := egress_link
+egress_link_drain_core_EDIT := s/^  ROWS: 3;/  ROWS: 2;/; s/^  LINK_RESETS: 2;/  LINK_RESETS: 1;/; /^cover "arbiter waits for a free staging entry"/,/;$$/d
 
 # Deliberately wrong rules, each of which must fail
 bank_wrong_forward_SOURCE := bank_pipeline
@@ -39,7 +44,7 @@ egress_wrong_credit_SOURCE := egress_link
 egress_wrong_credit_EDIT := $(MODEL_NO_LIVENESS); s/^  if link_reset then$$/  if link_reset | core_reset then/
 
 MODEL_CHECKS := bank_pipeline bank_pipeline_drain bank_pipeline_drain_loss bank_pipeline_upsets \
-  egress_link egress_link_drain
+  egress_link egress_link_drain egress_link_drain_core
 MODEL_MUTANTS := bank_wrong_forward egress_wrong_credit
 
 .PHONY: model model-mutants model-tools $(addprefix model-,$(MODEL_CHECKS) $(MODEL_MUTANTS))

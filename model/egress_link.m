@@ -7,14 +7,18 @@ const
   BANKS: 2;
   BANK_ROWS: 2;
 
+  -- rows the adapter can hold
+  ADAPTER_ROWS: 4;
+
   -- rows and resets per run
   ROWS: 3;
   CORE_RESETS: 1;
   LINK_RESETS: 2;
 
-  -- shortest reset pulse, in core_clk cycles, and the synchronizer's two edges
+  -- shortest reset pulse in core_clk cycles, edges after eg_rst_n falls that
+  -- can still carry a beat
   MIN_LOW: 2;
-  WINDOW: 2;
+  WINDOW: 3;
   IGNORE_CYCLES: 3;
 
 type
@@ -23,7 +27,9 @@ type
   staging_t: 0..STAGING;
   rows_t: 0..BANK_ROWS;
   grant_t: 0..BANKS;
+  low_t: 0..MIN_LOW;
   since_t: 0..WINDOW;
+  held_t: 0..ADAPTER_ROWS;
   adapter_t: enum { LINK_UP, LINK_RESET };
   bank_state_t: enum { BANK_RUN, BANK_SWEEP, BANK_EMPTYING };
   sequencer_t: enum { SEQ_IDLE, SEQ_CLOSE, SEQ_SWEEP, SEQ_DRAIN };
@@ -31,9 +37,10 @@ type
 var
   -- reset ports and their two-flop synchronizers
   core_low: boolean;
-  core_low_cycles: since_t;
+  core_low_cycles: low_t;
   core_sync: array[1..2] of boolean;
   link_sync: array[1..2] of boolean;
+  link_changed: boolean;
 
   -- link side: credit count and eg_credit input register
   count: credit_t;
@@ -61,9 +68,11 @@ var
   flush_out: boolean;
   flush_wait: 0..IGNORE_CYCLES;
 
-  -- adapter, with the edges counted since it asserted eg_rst_n
+  -- adapter: rows that will return a credit, rows that will not, edges
+  -- since eg_rst_n last fell
   adapter: adapter_t;
-  buffered: credit_t;
+  credited: credit_t;
+  uncredited: held_t;
   credit_out: boolean;
   since: since_t;
 
@@ -109,10 +118,16 @@ begin
   return !core_low & !core_sync[1] & !core_sync[2] & !bank_reset;
 end;
 
-function credits_held(): 0..CREDITS + 2;
+function held(): 0..ADAPTER_ROWS + CREDITS;
+begin
+  return credited + uncredited;
+end;
+
+-- credits the engine holds or will get back
+function credits_ahead(): 0..CREDITS + 2;
 var n: 0..CREDITS + 2;
 begin
-  n := count + buffered;
+  n := count;
   if credit_out then
     n := n + 1;
   end;
@@ -120,6 +135,25 @@ begin
     n := n + 1;
   end;
   return n;
+end;
+
+-- The adapter releases eg_rst_n only with room for EGRESS_CREDITS rows beside
+-- the rows it holds after this edge and a beat still to come at the third
+-- edge after the fall.
+function may_release(drain: boolean): boolean;
+var n: 0..ADAPTER_ROWS + CREDITS + WINDOW;
+begin
+  n := held();
+  if beat() then
+    n := n + 1;
+  end;
+  if drain then
+    n := n - 1;
+  end;
+  if since + 1 < WINDOW then
+    n := n + WINDOW - 1 - since;
+  end;
+  return n + CREDITS <= ADAPTER_ROWS;
 end;
 
 function engine_empty(): boolean;
@@ -164,15 +198,15 @@ begin
     output[b] := false;
     flush_pin[b] := false;
     bank[b] := BANK_RUN;
-    flush_done[b] := false;
+    undefine flush_done[b];
   end;
 end;
 
 -- One rising edge of core_clk. Every register is loaded from the values
 -- before the edge, which the procedure reads from its own copies.
 procedure clock(make0: boolean; make1: boolean; finish0: boolean; finish1: boolean;
-                pick: bank_t; drain: boolean; link_event: boolean; core_event: boolean;
-                cpu: boolean);
+                pick: bank_t; drain: boolean; link_event: boolean; miss: boolean;
+                core_event: boolean; cpu: boolean);
 var
   make: array[bank_t] of boolean;
   finish: array[bank_t] of boolean;
@@ -180,6 +214,7 @@ var
   core_reset: boolean;
   link_reset: boolean;
   free: 0..STAGING;
+  available: 0..CREDITS + 1;
   arrivals: 0..BANKS;
   all_done: boolean;
   was_grant: grant_t;
@@ -194,7 +229,7 @@ var
   was_credit_in: boolean;
   was_adapter: adapter_t;
   was_since: since_t;
-  was_buffered: credit_t;
+  was_uncredited: held_t;
   was_staged: staging_t;
   was_count: credit_t;
   was_egress_full: boolean;
@@ -220,53 +255,60 @@ begin
   was_credit_in := credit_in;
   was_adapter := adapter;
   was_since := since;
-  was_buffered := buffered;
+  was_uncredited := uncredited;
   was_staged := staged;
   was_count := count;
   was_egress_full := egress_full;
   was_announced := announced;
 
-  -- adapter takes the beat; the first two edges after it asserts eg_rst_n
-  -- still belong to the buffer it dropped
+  -- adapter takes every beat
   if sent then
-    gone := gone + 1;
-    if was_adapter = LINK_UP then
-      assert buffered < CREDITS "adapter buffer overflow";
-      buffered := buffered + 1;
+    assert held() < ADAPTER_ROWS "adapter buffer overflow";
+    if was_adapter = LINK_UP & was_since = WINDOW then
+      assert credited < CREDITS "more credited rows than EGRESS_CREDITS";
+      credited := credited + 1;
     else
       assert was_since < WINDOW "beat while the link is in reset";
+      uncredited := uncredited + 1;
     end;
   end;
 
-  -- adapter: credit return, link reset
+  -- adapter passes its oldest row on
   credit_out := false;
-  if was_adapter = LINK_UP then
-    if link_event then
-      adapter := LINK_RESET;
-      buffered := 0;
-      since := 0;
-      link_resets := link_resets + 1;
-    elsif drain & was_buffered > 0 then
-      buffered := buffered - 1;
-      credit_out := true;
-    end;
-  else
-    if since < WINDOW then
-      since := since + 1;
-    end;
-    if link_event then
-      adapter := LINK_UP;
-      since := 0;
+  if drain then
+    gone := gone + 1;
+    if was_uncredited > 0 then
+      uncredited := uncredited - 1;
+    else
+      credited := credited - 1;
+      credit_out := !link_event;
     end;
   end;
 
-  -- reset synchronizers
+  -- eg_rst_n, which forgets the credits still owed
+  if since < WINDOW then
+    since := since + 1;
+  end;
+  link_changed := link_event;
+  if link_event then
+    if was_adapter = LINK_UP then
+      adapter := LINK_RESET;
+      since := 0;
+      uncredited := uncredited + credited;
+      credited := 0;
+      link_resets := link_resets + 1;
+    else
+      adapter := LINK_UP;
+    end;
+  end;
+
+  -- reset synchronizers; the first edge after eg_rst_n changes may miss it
   link_sync[2] := link_sync[1];
-  link_sync[1] := was_adapter = LINK_RESET;
+  link_sync[1] := (was_adapter = LINK_RESET) != miss;
   core_sync[2] := core_sync[1];
   core_sync[1] := core_low;
   if core_low then
-    if core_low_cycles < WINDOW then
+    if core_low_cycles < MIN_LOW then
       core_low_cycles := core_low_cycles + 1;
     end;
     if core_event then
@@ -348,12 +390,19 @@ begin
     assert staged + arrivals <= STAGING "staging queue overflow";
     staged := staged + arrivals;
 
-    -- the egress register keeps its row while a link reset closes the port;
-    -- a beat on the port has spent its credit only at this edge
+    -- the egress register keeps its row while a link reset closes the port,
+    -- and loads only when the count after this edge is above zero
     if sent then
       egress_full := false;
     end;
-    if !egress_full & was_staged > 0 & (was_count > 1 | (was_count = 1 & !sent)) then
+    available := was_count;
+    if was_credit_in then
+      available := available + 1;
+    end;
+    if sent then
+      available := available - 1;
+    end;
+    if !egress_full & !link_reset & was_staged > 0 & available > 0 then
       egress_full := true;
       staged := staged - 1;
     end;
@@ -391,16 +440,21 @@ begin
       end;
     case SEQ_SWEEP:
       flush_out := false;
-      all_done := true;
-      for b: bank_t do
-        if !was_flush_done[b] then
-          all_done := false;
-        end;
-      end;
       if flush_wait > 0 then
         flush_wait := flush_wait - 1;
-      elsif all_done then
-        sequencer := SEQ_DRAIN;
+      else
+        all_done := true;
+        for b: bank_t do
+          if !was_flush_done[b] then
+            all_done := false;
+          end;
+        end;
+        if all_done then
+          sequencer := SEQ_DRAIN;
+          for b: bank_t do
+            undefine flush_done[b];
+          end;
+        end;
       end;
     case SEQ_DRAIN:
       if was_staged = 0 & !was_egress_full & was_announced[0] = 0 & was_announced[1] = 0 then
@@ -426,10 +480,12 @@ begin
   reset_core();
   bank_reset := false;
   reset_banks();
+  link_changed := false;
   adapter := LINK_UP;
-  buffered := 0;
+  credited := 0;
+  uncredited := 0;
   credit_out := false;
-  since := 0;
+  since := WINDOW;
   core_resets := 0;
   link_resets := 0;
   flush_pending := false;
@@ -438,36 +494,42 @@ begin
 end;
 
 -- Choices at one edge: a new row in either bank, the end of a bank's sweep,
--- the arbiter's bank when both wait, an adapter credit return, a link reset
+-- the arbiter's bank when both wait, a row passed on by the adapter, a change
+-- of eg_rst_n, whether the link synchronizer misses the change before this
 -- edge, a core reset edge, and the CPU's flush request or the moment the
 -- pipelines report empty.
 ruleset make0: boolean; make1: boolean; finish0: boolean; finish1: boolean;
-        pick: bank_t; drain: boolean; link_event: boolean; core_event: boolean;
-        cpu: boolean do
+        pick: bank_t; drain: boolean; link_event: boolean; miss: boolean;
+        core_event: boolean; cpu: boolean do
   rule "edge"
     (!make0 | may_make(0)) & (!make1 | may_make(1)) & (!make0 | !make1 | made + 2 <= ROWS)
     & (!finish0 | bank[0] = BANK_SWEEP) & (!finish1 | bank[1] = BANK_SWEEP)
     & (pick = 0 | (announced[0] > 0 & announced[1] > 0))
-    & (!drain | (adapter = LINK_UP & buffered > 0))
+    & (!drain | held() > 0)
     & (!link_event | (adapter = LINK_UP & link_resets < LINK_RESETS)
-                   | (adapter = LINK_RESET & since + 1 >= MIN_LOW))
+                   | (adapter = LINK_RESET & since + 1 >= MIN_LOW & may_release(drain)))
+    & (!miss | link_changed)
     & (!core_event | (!core_low & core_resets < CORE_RESETS)
                    | (core_low & core_low_cycles + 1 >= MIN_LOW))
     & (!cpu | sequencer = SEQ_IDLE | (sequencer = SEQ_CLOSE & !settled))
   ==>
   begin
-    clock(make0, make1, finish0, finish1, pick, drain, link_event, core_event, cpu);
+    clock(make0, make1, finish0, finish1, pick, drain, link_event, miss, core_event, cpu);
   end;
 end;
 
 invariant "credits are neither lost nor created"
-  !link_quiet() | credits_held() = CREDITS;
+  !link_quiet() | credits_ahead() + credited = CREDITS;
 
--- a row leaves the engine only through the port or by a core reset
+invariant "the credit count fits the adapter's room"
+  link_sync[2] | held() + credits_ahead() <= ADAPTER_ROWS;
+
+-- every row made is in the engine or the adapter, or has gone (passed on by
+-- the adapter or discarded by a core reset)
 function rows_kept(): boolean;
-var n: 0..ROWS + 2 * BANKS + STAGING + 1;
+var n: 0..2 * ROWS + 2 * BANKS + STAGING + 1 + ADAPTER_ROWS;
 begin
-  n := gone + staged;
+  n := gone + held() + staged;
   if egress_full then
     n := n + 1;
   end;
@@ -480,7 +542,7 @@ begin
   return n = made;
 end;
 
-invariant "no row is lost but by a core reset"
+invariant "every row is delivered exactly once or discarded by a core reset"
   rows_kept();
 
 invariant "the port is closed while the link is in reset"
@@ -491,13 +553,16 @@ liveness "a flush completes"
 
 liveness "the egress drains and every credit returns"
   engine_empty() & link_quiet() & core_quiet() & sequencer = SEQ_IDLE
-  & count = CREDITS & buffered = 0;
+  & count = CREDITS & held() = 0;
 
 cover "flush completes"
   sequencer = SEQ_DRAIN & staged = 0 & !egress_full;
 
-cover "beat dropped in the link reset window"
+cover "beat taken in the link reset window"
   adapter = LINK_RESET & since < WINDOW & beat();
+
+cover "beat at the third edge after a release at the minimum low time"
+  adapter = LINK_UP & since = WINDOW - 1 & beat();
 
 cover "egress register held by a link reset"
   egress_full & link_sync[2];
