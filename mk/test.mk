@@ -2,11 +2,11 @@
 
 SIGNOFF_JOBS := 6
 
-.PHONY: test ci test-model test-lane test-bank test-regs test-xprop signoff-function early-bank early-top
+.PHONY: test ci test-model test-lane test-bank test-regs test-xprop test-banks signoff-function early-bank early-top
 
 # Quick tests of the sources alone. A bench added to this list becomes a CI
 # step of its own.
-TEST_STEPS := test-model test-lane test-bank test-regs test-xprop signoff-function
+TEST_STEPS := test-model test-lane test-bank test-regs test-xprop test-banks signoff-function
 test: $(TEST_STEPS)
 
 test-model:
@@ -23,6 +23,10 @@ test-regs:
 
 test-xprop:
 	bash tests/xprop/run.sh
+
+# The top bench at eight banks, which the sign-off runs cannot set
+test-banks:
+	sh tests/banks/run.sh
 
 # The bench on the RTL, its coverage and its mutants, at each level
 signoff-function:
