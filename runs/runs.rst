@@ -108,4 +108,16 @@ ere         placement (6)    0dff2a2     +83.8     0         n/a     n/a       n
 ere         global route     0dff2a2     +5.7      0         +8.0    0         n/a    475.2 x 287.3    build_0dff2a2
 ere         detailed route   0dff2a2     +2.7      0         -10.1   0         0      475.2 x 287.3    build_0dff2a2
 ere         ECO (stopped)    0dff2a2     +2.7      0         +12.0   0         3610   475.2 x 287.3    build_0dff2a2
+ere_bank    clock tree       4c9c53a     +5.3      0         +5.7    n/a       n/a    148.6 x 114.5    build_4c9c53a
+ere_bank    global route     4c9c53a     +8.8      0         +8.0    0         n/a    148.6 x 114.5    build_4c9c53a
+ere_bank    detailed route   4c9c53a     +5.4      0         +0.2    0         0      148.6 x 114.5    build_4c9c53a
+ere_bank    ECO              4c9c53a     +6.7      0         +8.0    0         0      148.6 x 114.5    build_4c9c53a
+ere_bank    sign-off         4c9c53a     +3.8      0         +4.3    0         0      148.6 x 114.5    build_4c9c53a
+ere_bank    release bars     4c9c53a     +3.8      0         +4.3    0         0      148.6 x 114.5    build_4c9c53a
+ere         placement (6)    4c9c53a     +99.4     0         n/a     n/a       n/a    470.0 x 287.3    build_4c9c53a
+ere         clock tree (6)   4c9c53a     +33.7     0         +3.4    n/a       n/a    470.0 x 287.3    build_4c9c53a
+ere         global route     4c9c53a     +5.2      0         +7.8    0         n/a    470.0 x 287.3    build_4c9c53a
+ere         detailed route   4c9c53a     +40.4     0         -0.9    0         0      470.0 x 287.3    build_4c9c53a
+ere         ECO              4c9c53a     +12.5     0         +12.0   0         0      470.0 x 287.3    build_4c9c53a
+ere         sign-off         4c9c53a     passed    0         -2.6    0         n/a    470.0 x 287.3    build_4c9c53a
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

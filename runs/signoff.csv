@@ -18,15 +18,15 @@ ere,wire_length_um,533889
 ere_bank,bench_bank_updates_per_cycle,0.5
 ere_bank,bench_hot_row_updates_per_cycle,0.3333
 ere_bank,bench_ingress_updates_per_cycle,2
-ere_bank,cell_area_um2,7393.96
-ere_bank,core_area_um2,17048.1
-ere_bank,die_area_um2,17210.5
+ere_bank,cell_area_um2,7290.16
+ere_bank,core_area_um2,16852.1
+ere_bank,die_area_um2,17012.6
 ere_bank,excepted_endpoints,4
 ere_bank,exceptions,4
-ere_bank,hold_slack_ns,0.006721
+ere_bank,hold_slack_ns,0.004259
 ere_bank,period_ns,1.25
-ere_bank,power_mw,39.6178
-ere_bank,setup_slack_ns,0.007973
-ere_bank,synth_cells,47703
+ere_bank,power_mw,39.5683
+ere_bank,setup_slack_ns,0.003827
+ere_bank,synth_cells,46751
 ere_bank,timed_endpoints,29722
-ere_bank,wire_length_um,281345
+ere_bank,wire_length_um,280344

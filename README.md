@@ -9,7 +9,7 @@ arbiter, flush, APB registers) and the bank partition `ere_bank` (input FIFO,
 read-modify-write pipeline over nine 256x34 SRAMs, eight FP32 lanes,
 parity-sharing protection), hardened once and placed six times.
 
-![Routed top with six banks, its logic coloured by module (build at a0e8ece)](runs/ere_final.png)
+![Routed top with six banks, its logic coloured by module (build at 4c9c53a)](runs/ere_final.png)
 
 The design is described in
 [Embedding-gradient reduce engine: specification](doc/spec.rst), its ports and
@@ -20,107 +20,106 @@ them in `doc/`, and the run records in [Runs](runs/runs.rst).
 
 ## Status
 
-**The top is not signed off, and release 1.0 is not declared.** The last
-build is the one that the run record *Build at 0dff2a2: the top's ECO
-reroute stalls at the west edge* describes, a `make -j2 signoff` started
-from an empty folder beside the locked copies. At commit 0dff2a2 the bank
-gave **SIGNOFF PASS** (29 checks, lock and goals among them) and passed its
-release bars (30). The top's ECO round at 0dff2a2 repaired its timing, but
-its reroute stalled at the west edge, where the ingress inputs' hold
-buffers crowd the pins (3,610 violations after eight passes), so the top
-had no sign-off run in that build.
-
-The top's last sign-off run is that of the build at a0e8ece (run record
-*Clean build at 520faa0 and the ECO round's port fix*): SIGNOFF FAIL with 29
-checks passed, on clock slew of 90.4 ps at TT behind a far clock buffer, and
-flat timing hold of -0.43 ps at func FF in the ingress stage. Commit 0dff2a2
-changes the ECO round at the cause of both (run record *Far clock groups and
-the top's hold margin*). On the top's route of a0e8ece that round routed
-clean and gave clock slew of 51.8 ps at TT and hold of +8.6 ps at FF, every
-check of the layout passed, and flat timing passed (hold +0.50 ps at func
-FF). That trial mixes commits, so it signs nothing off. The misses stand in
-`signoff/pending`. The previous clean build at one commit, fb87bdb, gave
-SIGNOFF PASS at both levels with every own check passing (run record *Bank
-input slew and the ECO round's fixes*), but without the lock compared.
-
-The next run moves the inputs' early hold repair from the ECO round to the
-clock tree stage, where cells can still move, and then builds the release
-at one commit.
+The last build is the one that the run record *Build at 4c9c53a: the
+inputs' early hold repair at the clock tree stage* describes, a
+`make -j2 signoff` started from an empty folder at commit 4c9c53a beside
+the locked copies. Later commits change only the bench, documents, models,
+run records and the eight-bank bench script, not the layout's inputs. The
+bank gave **SIGNOFF PASS** (29 checks, lock and goals among them) and passed
+its release bars (30). **The top is not signed off, and release 1.0 is not
+declared.** Its layout routed clean, and its sign-off run passed every check
+but `slack`: hold misses by 2.6 ps at FF on two APB data inputs
+(`apb_pwdata[25]` and `apb_pwdata[3]` to `u_apb/hold_wdata`), whose budget
+counts from a register clocked 23 ps earlier on another `apb_clk` leaf.
+Flat timing misses hold on the same two paths (-3 ps at func FF). Both
+misses stand in `signoff/pending`. The top's sign-off run was still
+running its mutants and DRC when this was landed, so its verdict and
+those figures are not recorded here. The inputs' early hold repair at the
+clock tree stage cleared the west-edge stall of the build at 0dff2a2: the
+ECO round's reroute reached no violation in eight passes.
 
 **RTL freeze** is declared at commit ec8262e. The RTL last changed at
-commit 9688409. From here an RTL change needs a reason from a report, the
-review table or a failing test, written in its commit.
+commit 5dbcc87, where a second `INJECT` write for another bank withdraws the
+first bank's injection and the held APB answer changes only out of core
+reset (run record *Link reset, a second injection and the held APB
+answer*). From here an RTL change needs a reason from a report, the review
+table or a failing test, written in its commit.
 
 `BANKS` is 6, set from the first synthesis: a bank came out at 44,889 cells
-(47,703 now, with the twelve-entry FIFO that six banks need for the ingress
-rate) against the plan's 25,000, so six banks (about 310,000 cells and 54
-SRAMs in all) lie nearest the planned 218,000. The run record *First
-synthesis and the bank count* gives the figures.
+against the plan's 25,000, so six banks lie nearest the planned 218,000
+(run record *First synthesis and the bank count*). With the twelve-entry
+FIFO that six banks need for the ingress rate, the bank synthesizes to
+46,751 cells at 4c9c53a, so six banks and the top (18,000) make about 298,500
+cells and 54 SRAMs in all.
 
 | Target | Limit | Measured | Source in that build |
 |---|---|---|---|
-| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff run signoff/ere.toml --record`, a0e8ece |
+| Ingress throughput, sustained workload | at least 1.99 updates/cycle | 2.0000 | `signoff run signoff/ere.toml --record` and `signoff run signoff/ere_bank.toml --record`, 4c9c53a |
 | One bank | at least 0.495 updates/cycle | 0.5000 | same |
 | One hot row | at least 0.33 updates/cycle | 0.3333 | same |
-| Bench runs (12) at both levels | pass | pass | same, and `signoff run signoff/ere_bank.toml --record`, a0e8ece |
-| Coverage, lines and branches | at least 90% each | top 100% and 99.79%, bank 100% and 100% | both sign-off runs |
-| Mutants caught, all modules | at least 85% | top 29 of 30 (a0e8ece), bank 27 of 30 (0dff2a2) (survivors read in the run record *Mutants and the bench*) | both sign-off runs |
-| Mutants caught, control logic | at least 70% | top 19 of 20, bank 19 of 20 | same |
+| Bench runs (12) at both levels | pass | pass | same |
+| Bench at eight banks (resets, workload, six_banks) | pass | pass, 0 rows lost in four link resets in traffic | `tests/banks/run.sh`, 8109379 |
+| Coverage, lines and branches | at least 90% each | top pass (4 of 4 items), bank 100% and 100% | both sign-off runs |
+| Mutants caught, all modules | at least 85% | top not finished when this was landed, bank 26 of 30 (survivors read in the run record *Mutants and the bench*) | same |
+| Mutants caught, control logic | at least 70% | top not finished when this was landed, bank 19 of 20 | same |
 | Locked limits compared | `lock` passes | pass at both levels | same |
-| Die area, goal of the locked limits | bank at most 17,400 um2, top at most 138,000 um2 | 17,210 um2 and 136,515 um2 | same |
+| Die area, goal of the locked limits | bank at most 17,400 um2, top at most 138,000 um2 | 17,013 um2, top `goals` not finished when this was landed | same |
 | Approved list, committed copy against the built one | equal | equal at both levels (`rebuilt`) | same |
-| Protocol models | no error | 6 runs, none | `make model` at 6503b08 (model sources as in 520faa0) |
-| Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency`, a0e8ece |
+| Protocol models | no error | egress link 3 runs, none, and its credit mutant caught (2f14456); bank pipeline 4 runs, none (6503b08, sources unchanged since) | `make model` |
+| Ingress to SRAM write-back | at most 12 cycles | 10 | `make check-latency`, 4c9c53a |
 | Accumulate loop | at most 3 cycles | 3 (3 registers) | same |
-| Approved cell list, synthesized netlists | no other cell | clean | `make check-cells` in a clean `make ci`, 6503b08 |
+| Approved cell list, synthesized netlists | no other cell | clean | `check_cells.py` on both synthesized netlists, 4c9c53a |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
-| Cells as placed, six banks | about 218,000 (an estimate) | 369,635 standard cells (top 33,509 and 6 x 56,021), of them 61,131 hold buffers, and 54 SRAMs; taps and fill apart | `make count-cells`, run record *Cells as placed* |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and the release bars passed (30) | `signoff run signoff/ere_bank.toml --record` and `--release`, 0dff2a2 |
-| Bank setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +11.2 ps (func SS), +5.8 ps (FF) | same |
-| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 31.8 ps | same |
+| Cells as placed, six banks | about 218,000 (an estimate) | 363,627 standard cells (top 34,245 and 6 x 54,897), of them 59,288 hold buffers, and 54 SRAMs; taps and fill apart | `make count-cells`, 4c9c53a |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and the release bars passed (30) | `signoff run signoff/ere_bank.toml --record` and `--release`, 4c9c53a |
+| Bank setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +3.8 ps (func SS), +4.3 ps (FF) | same |
+| Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 58.2 ps | same |
+| Bank clock slew at TT | at most 60 ps | 50.1 ps | same |
 | Bank static IR drop, its 1% share of 3% | at most 1% | VDD 0.40%, VSS 0.41% | same |
 | Bank DRC and LVS | no class of error beyond a stock block's | pass and pass (wiring traced to the pins, since the kit has no LVS deck) | same |
 | Bank power, workload at TT | none | 39.6 mW, 31.6 mW of it the nine SRAMs at 3.5 mW each (2.3 mW from the SRAM's typical Liberty and 1.2 mW that the limits add to each), an estimate | same |
-| Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute | `make final-bank`, 0dff2a2 |
-| Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database, a0e8ece |
-| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan`, a0e8ece |
-| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.37% | `check_cells.py` on the final database, a0e8ece |
-| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +83.8 ps | `make place-top`, 0dff2a2 |
-| Top setup and hold after global route, SS and FF | not negative | +5.7 ps, +8.0 ps, no overflow | same |
-| Top detailed route | routed, no violation | 0 violations; **3,610 after eight passes of the ECO round's reroute, stopped** | same, and the ECO round at 0dff2a2 (a0e8ece: 0 after the reroute) |
-| Top sign-off, whole run | SIGNOFF PASS | **SIGNOFF FAIL**, 29 checks passed, `clocks` failed (slew 90.4 ps at TT, limit 60 ps, at 2 of 4,825 clock pins; in `signoff/pending`) | `signoff run signoff/ere.toml --record`, a0e8ece |
-| Top setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +7.2 ps (func SS), +0.2 ps (FF) | same |
-| Top port registers' clock skew at SS | at most 62.5 ps from the mean | 35.0 ps | same |
-| Top static IR drop, its 2% share of 3% | at most 2% | VDD 1.32%, VSS 1.70%, banks at their own run's power | same |
-| Top DRC and LVS | no class of error beyond a stock block's | pass and pass (traced, since the kit has no LVS deck) | same |
-| Top power, workload at TT | none | 250.6 mW, each bank at its own run's 39.6 mW | same |
-| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +7 ps (func SS); **hold -0.43 ps at one endpoint (func FF)**, in `signoff/pending`; shift passes | `make check-flat`, a0e8ece |
-| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.24% (bank 0.37%) | `check_cells.py` on both final databases, a0e8ece |
-| Floorplan and scan targets, final | every item | bank 28 and top 25 items, none failed | `check_floorplan.tcl` on both final databases, a0e8ece |
-| Top outline | about 1.6:1, channels at most 12 um | 475.2 x 287.3 um (1.65), 11.52 um | same |
+| Bank detailed route | routed, no violation | 0 violations after the ECO round's reroute (8 passes) | `make final-bank`, 4c9c53a |
+| Bank utilization at the final database | 54% | 54.5% | `check_floorplan.tcl` on the final database, 4c9c53a |
+| Bank scan chains on the final netlist | every chain shifts | 4 of 4 | `make check-scan`, 4c9c53a |
+| Bank approved list and SLVT share, final | no other cell, at most 35% | clean, 0.50% | `check_cells.py` on the final database, 4c9c53a |
+| Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +99.4 ps | `make place-top`, 4c9c53a |
+| Top setup and hold after global route, SS and FF | not negative | +5.2 ps, +7.8 ps, no overflow | same |
+| Top detailed route | routed, no violation | 0 violations, and 0 after the ECO round's reroute (8 passes) | same |
+| Top sign-off, whole run | SIGNOFF PASS | not finished when this was landed: 25 checks passed, `slack` failed (hold), `clocks` failed only on the stale pending row, `mutants`, `drc` and the final checks still running | `signoff run signoff/ere.toml --record`, 4c9c53a |
+| Top setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | every setup item passed (func SS), **-2.6 ps** at two APB inputs, in `signoff/pending` (FF) | same |
+| Top port registers' clock skew at SS | at most 62.5 ps from the mean | pass | same |
+| Top clock slew at TT | at most 60 ps | pass (the stale pending row of a0e8ece failed `clocks` until removed) | same |
+| Top static IR drop, its 2% share of 3% | at most 2% | VDD 1.35%, VSS 1.58%, banks at their own run's power | same |
+| Top DRC and LVS | no class of error beyond a stock block's | DRC not finished when this was landed, LVS pass (traced, since the kit has no LVS deck) | same |
+| Top power, workload at TT | none | pass (`power` 4 of 4 items), each bank at its own run's 39.6 mW | same |
+| Flat timing, both levels' final netlists and SPEF, SS and FF, both modes | not negative | setup +37 ps (func SS); **hold -3 ps at two APB inputs (func FF)**, in `signoff/pending`; shift passes | `make check-flat`, 4c9c53a |
+| Top approved list and SLVT share, final | no other cell, at most 35% | clean, 0.27% | `check_cells.py` on the final database, 4c9c53a |
+| Floorplan and scan targets, final | every item | bank 28 and top 25 items, none failed | `check_floorplan.tcl` on both final databases, 4c9c53a |
+| Top outline | about 1.6:1, channels at most 12 um | 470.0 x 287.3 um (1.64), 11.52 um | same |
 | Constraints before routing | `signoff --early` passes | PARTIAL, all run checks pass | both levels in a clean `make ci`, 6503b08 |
-| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan`, a0e8ece |
-| Hand-off views | every view of both levels | 30 files with their manifest | `make handoff`, a0e8ece |
+| Scan chains on the final netlists | every chain shifts | bank 4 of 4, top 28 of 28 | `make check-scan`, 4c9c53a |
+| Hand-off views | every view of both levels | not run (it follows the top sign-off run) | `make handoff`, 4c9c53a |
 
 The SRAM's Liberty is typical-only, so timing through it is an estimate.
 
 Known weaknesses, as a list:
 
-* The top is not signed off: its last sign-off run (a0e8ece) failed on
-  clock slew and flat hold, and the build at 0dff2a2 stopped in the top's
-  ECO reroute. No clean build at one commit has signed off both levels with
-  the lock compared.
-* The ECO round repairs the inputs' hold 40 ps early with the other cells
-  locked, and its buffers crowd the west edge below the ingress pins, where
-  the reroute of 0dff2a2 stalled (run record *Build at 0dff2a2: the top's
-  ECO reroute stalls at the west edge*).
+* The top is not signed off: its sign-off run at 4c9c53a failed on hold at
+  two APB inputs (-2.6 ps at FF), and flat timing failed on the same paths.
+  No clean build at one commit has signed off both levels with the lock
+  compared.
+* The APB data inputs are repaired for hold from one reference register,
+  and the spread of the gated `apb_clk` leaves (23 ps at FF) left two of
+  them 2.6 ps short in sign-off (run record *Build at 4c9c53a*).
+* The bank's port registers' clock skew came within 4.3 ps of its limit
+  (58.2 ps of 62.5 at SS, `u_protect/ctl_err_sram[1]`), against 31.8 ps
+  in the build at 0dff2a2, and the cause is not yet traced.
 * The clock tree stage's detailed placement is not repeatable run to run at
   eight threads, so two clean builds of one commit can differ from the clock
   tree on (run record *Clean build at 520faa0 and the ECO round's port fix*).
-* The top's hold margin was thin: +0.2 ps at FF in sign-off and -0.43 ps in
-  flat timing at a0e8ece, +2.5 ps in the build of fb87bdb. The ECO round
-  now repairs the top's own paths to 12 ps, which gave +8.6 ps at FF on the
-  route of a0e8ece.
+* Flat timing leaves paths behind the banks' outputs at +1 and +2 ps of
+  hold at func FF (build at 4c9c53a), although the ECO round repairs them
+  to 18 ps against the banks' timing views.
 * Hold buffers are 17% of the placed cells (61,131), most of them on scan
   links between flops under different clock gates; chains re-stitched by
   clock leaf cut the bank's by 70% at the clock tree stage but tripled the
@@ -141,8 +140,9 @@ Known weaknesses, as a list:
   route, because extraction in the same session drops the router's patches
   (run record *ECO reroute*).
 * The input budgets count from a register that sign-off picks again on the
-  rerouted design, which the ECO round covers only by repairing the top's
-  inputs 40 ps early for hold and 40 ps late for setup.
+  rerouted design, which the flow covers only by repairing the top's inputs
+  for hold 40 ps early (clock tree and global route stages, kept by the ECO
+  round) and for setup 40 ps late (ECO round).
 * With the bank widened for the 1.6:1 top, lanes 0, 3, 5 and 7 sit beside
   their SRAMs rather than above them.
 
@@ -158,6 +158,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's pytest cases, the lane, bank and register unit benches,
+the top bench at eight banks,
 the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the approved-cell and SLVT checks on both synthesized
 netlists, the bank through placement with `signoff run --early` on its placed
