@@ -30,9 +30,11 @@ Stage  Database       Work
                       the top with the inputs' hold repaired as at stage 5
 7      7_droute       fill and decap, then detailed route
 8      8_eco          chain input buffers, shift hold of the reset ports, at
-                      the top a hold margin of 12 ps with the inputs' hold
-                      kept at 48 ps in all and their setup repaired 40 ps
-                      late, port registers moved nearer the mean clock
+                      the top a hold margin of 12 ps with the core inputs'
+                      hold kept at 48 ps in all and their setup repaired
+                      40 ps late, and the APB inputs' hold repaired to 48 ps
+                      as well (``flow/ere/eco.sdc``), port registers moved
+                      nearer the mean clock
                       arrival, far registers on a leaf buffer of their own,
                       slew (with ``scan_en`` free, and drivers above 90% of
                       the limit sized up), setup and hold repair on extracted
@@ -42,6 +44,13 @@ Stage  Database       Work
                       routed again
 9      final          hand-off DEF, netlist and SPEF, then the GDS from KLayout
 =====  =============  ===========================================================
+
+The reroute at the end of stage 8 moves every wire, those of the input
+ports too, and in the build at 4c9c53a it took 16 ps of hold from
+``apb_pwdata[25]``. An input whose hold rests on the 12 ps margin alone can
+therefore miss after it, so the top's core and APB inputs are repaired to
+48 ps. The chain and reset inputs at the top, and every input of the bank,
+still rest on the margin alone (see the README's known weaknesses).
 
 The stages are shared by both levels, and ``flow/ere_bank/`` and ``flow/ere/``
 hold what differs: outline, macro and pin placement, grid, placement and

@@ -99,7 +99,9 @@ $(TOP_PNR)/4_place.odb: $(TOP_PNR)/4_place.sha256 | $(TOP_PNR)/3_pdn.odb
 	$(call run_stage,$(TOP_PNR),$(TOP_SETTINGS),flow/scripts/place.tcl,4_place)
 
 # Clock tree, routing and finish. $(1) is the level, $(2) the name of its
-# settings variable and $(3) the GDS of its macros.
+# settings variable and $(3) the GDS of its macros. A level's own eco.sdc,
+# where it has one, gives its ECO round the functional constraints with
+# repair allowances on top.
 define late_stages
 build/$(1)/pnr/5_cts.sha256: build/$(1)/pnr/4_place.sha256 content-stamp-force
 	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/cts.tcl flow/$(1)/cts.tcl,)
@@ -108,7 +110,7 @@ build/$(1)/pnr/6_groute.sha256: build/$(1)/pnr/5_cts.sha256 content-stamp-force
 build/$(1)/pnr/7_droute.sha256: build/$(1)/pnr/6_groute.sha256 content-stamp-force
 	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/droute.tcl flow/$(1)/place.tcl,)
 build/$(1)/pnr/8_eco.sha256: build/$(1)/pnr/7_droute.sha256 content-stamp-force
-	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/eco.tcl flow/$(1)/place.tcl flow/$(1)/cts.tcl,)
+	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/eco.tcl flow/$(1)/place.tcl flow/$(1)/cts.tcl $(wildcard flow/$(1)/eco.sdc),)
 build/$(1)/pnr/final.sha256: build/$(1)/pnr/8_eco.sha256 content-stamp-force
 	$$(call content_stamp,$$< $(FLOW_COMMON) flow/scripts/final.tcl $(3),)
 
@@ -123,7 +125,7 @@ build/$(1)/pnr/7_droute.odb: build/$(1)/pnr/7_droute.sha256 | build/$(1)/pnr/6_g
 # the DEF with the cells' layouts. The SRAM model ships no layout, so its
 # cell stays empty, as in a stock block.
 build/$(1)/pnr/8_eco.odb: build/$(1)/pnr/8_eco.sha256 | build/$(1)/pnr/7_droute.odb
-	$$(call run_stage,build/$(1)/pnr,$$($(2)),flow/scripts/eco.tcl,8_eco)
+	$$(call run_stage,build/$(1)/pnr,$$($(2)) $(if $(wildcard flow/$(1)/eco.sdc),SDC_FILE=flow/$(1)/eco.sdc),flow/scripts/eco.tcl,8_eco)
 
 build/$(1)/pnr/final.odb: build/$(1)/pnr/final.sha256 | build/$(1)/pnr/8_eco.odb
 	$$(call run_stage,build/$(1)/pnr,$$($(2)) FINAL_SOURCE=8_eco,flow/scripts/final.tcl,final)
