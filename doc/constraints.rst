@@ -21,6 +21,15 @@ are in ps and capacitance in fF, the units of the kit's Liberty files. A flow
 that reads a copy of a mode file from elsewhere names the folder of the shared
 files in ``ERE_CONSTRAINTS``.
 
+The flow repairs some inputs against an earlier arrival than these files
+give, so that the last reroute cannot take their hold below zero. The
+procedure ``early_input_hold`` of ``flow/scripts/common.tcl`` repairs the
+top's core inputs to 48 ps in all (40 ps early with the 8 ps margin of the
+clock tree and global route stages, 36 ps early with the ECO round's 12 ps).
+In the ECO round the top's APB inputs get the same 36 ps from
+``flow/ere/eco.sdc``, which reads ``ere_func.sdc`` and adds that one command.
+Sign-off and the views read the files above as they stand.
+
 Margins and port conditions
 ---------------------------
 

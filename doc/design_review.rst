@@ -9,7 +9,7 @@ DR-16, which changed the interface and not the RTL. Each row gives the failing c
 fix, and the test or run that covers it. A row is open until its test or run
 exists and passes; the status column says which runs have been seen to pass,
 and in which commit. The bench runs that rows name at 314d2ea passed again
-in both sign-off runs of the build at a0e8ece.
+in both sign-off runs of the build at f1e0970.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +121,8 @@ in both sign-off runs of the build at a0e8ece.
        in both modes.
      - ``--early`` passes on the placed bank and the synthesized top
        (``make ci`` at 6503b08); setup and hold pass in both modes at SS,
-       TT and FF in both sign-off runs of the build at a0e8ece (run record
-       *Clean build at 520faa0 and the ECO round's port fix*)
+       TT and FF in both sign-off runs of the build at f1e0970 (run record
+       *APB input hold after the ECO reroute*)
    * - DR-10
      - high
      - The stock adder map places ``HAxp5`` (fractional drive) for every
@@ -192,8 +192,7 @@ in both sign-off runs of the build at a0e8ece.
      - Bench run ``resets``: each reset at its minimum and one edge shorter,
        in mid-traffic, with an access in the first cycle after it. The APB
        capture window is an analysis, since simulation has no metastability.
-     - passes, run ``resets`` in both sign-off runs of the build at a0e8ece,
-       with coverage and mutants unchanged
+     - passes, run ``resets`` in both sign-off runs of the build at f1e0970
    * - DR-16
      - low
      - The interface said a word that fails parity alone in its block is
