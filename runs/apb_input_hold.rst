@@ -138,6 +138,11 @@ so they pass, but the bank has no allowance for its reroute. Giving it one
 changes the bank's layout and views, and so relays the top from its
 floorplan, which this build did not do.
 
+The release bars then passed on the same build at both levels::
+
+   SIGNOFF PASS ere_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS ere: 31 passed; not applicable: frozen, antenna, faults
+
 Not checked here: a clean build of ``f1e0970`` from an empty folder. The
 clock tree stage's detailed placement is not repeatable at eight threads,
 so such a build would differ from this one from the clock tree on. The

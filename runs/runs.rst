@@ -123,4 +123,6 @@ ere         sign-off         4c9c53a     passed    0         -2.6    0         n
 ere         ECO              ff62317     +12.5     0         +12.0   0         0      470.0 x 287.3    apb_input_hold
 ere_bank    sign-off         f1e0970     +3.8      0         +4.3    0         0      148.6 x 114.5    apb_input_hold
 ere         sign-off         f1e0970     +36.9     0         +6.4    0         0      470.0 x 287.3    apb_input_hold
+ere_bank    release bars     f1e0970     +3.8      0         +4.3    0         0      148.6 x 114.5    apb_input_hold
+ere         release bars     f1e0970     +36.9     0         +6.4    0         0      470.0 x 287.3    apb_input_hold
 ==========  ===============  ==========  ========  ========  ======  ========  =====  ===============  ==================

@@ -29,7 +29,7 @@ had changed: the top's ECO round, final database, views and GDS at ff62317,
 which carries the flow change, and every sign-off step at f1e0970, which
 only empties `signoff/pending`. The bank's layout and the top's layout up
 to detailed route are therefore those of 4c9c53a. No build of f1e0970 from
-an empty folder has been run. The release bars (`signoff run --release`) of this build were still running at both levels when this was written.
+an empty folder has been run. The release bars (`signoff run --release`) passed on this build at both levels (bank 30 checks, top 31), and `make handoff` gathered its views, so this build is **release 1.0**.
 
 The change since 4c9c53a is in the top's ECO round, which now repairs the
 APB inputs' hold to the same 48 ps as the core inputs (`flow/ere/eco.sdc`).
@@ -73,7 +73,7 @@ another commit.
 | Approved cell list, synthesized netlists | no other cell | clean | `check_cells.py` on both synthesized netlists, 4c9c53a (the netlists are unchanged) |
 | SLVT share, synthesized netlists | at most 35% | 0% | same |
 | Cells as placed, six banks | about 218,000 (an estimate) | 363,821 standard cells (top 34,439 and 6 x 54,897), of them 59,482 hold buffers, and 54 SRAMs; taps and fill apart | `make count-cells`, f1e0970 |
-| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed; release bars still running | `signoff run signoff/ere_bank.toml --record` and `--release`, f1e0970 |
+| Bank sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and the release bars passed (30) | `signoff run signoff/ere_bank.toml --record` and `--release`, f1e0970 |
 | Bank setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +3.8 ps (func SS), +4.3 ps (FF) | same |
 | Bank port registers' clock skew at SS | at most 62.5 ps from the mean | 58.2 ps | same |
 | Bank clock slew at TT | at most 60 ps | 50.1 ps | same |
@@ -87,7 +87,7 @@ another commit.
 | Top placed setup slack at SS (ideal clocks) | about -62 ps or better | +99.4 ps | `make place-top`, 4c9c53a |
 | Top setup and hold after global route, SS and FF | not negative | +5.2 ps, +7.8 ps, no overflow | same |
 | Top detailed route | routed, no violation | 0 violations, and 0 after the ECO round's reroute (7 passes) | detailed route at 4c9c53a, ECO round at ff62317 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; release bars still running | `signoff run signoff/ere.toml --record` and `--release`, f1e0970 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, and the release bars passed (31) | `signoff run signoff/ere.toml --record` and `--release`, f1e0970 |
 | Top setup and hold at SS, TT and FF with extracted parasitics, both modes | not negative | +36.9 ps (func SS), +6.4 ps (FF), +17.9 ps (TT); APB inputs +49.8 ps (FF) | same |
 | Top port registers' clock skew at SS | at most 62.5 ps from the mean | 54.2 ps (`core_clk`), 7.6 ps (`apb_clk`) | same |
 | Top clock slew at TT | at most 60 ps | 55.4 ps | same |
