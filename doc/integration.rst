@@ -5,8 +5,8 @@ These notes are for the chip team that places ``ere`` on the compute die.
 The block's behaviour at its ports is described in *Interface of the reduce
 engine*, and its construction in *Embedding-gradient reduce engine:
 specification*. Every measured figure comes from the sign-off run of the
-clean build of commit fb87bdb, and the text under each table names the step
-or database of that run that it was read from.
+build of commit f1e0970 (release 1.0), and the text under each table names
+the step or database of that run that it was read from.
 
 Placement on the die
 --------------------
@@ -32,14 +32,14 @@ its M9 straps pass over it and take those two layers.
 ==================================  ==========================================
 Item                                In the signed-off outline
 ==================================  ==========================================
-Outline                             475.2 x 287.28 um
-Keep-out, lower left                (177.58, 131.14) um
-Keep-out, upper right               (202.58, 156.14) um
+Outline                             470.016 x 287.28 um
+Keep-out, lower left                (175.506, 131.14) um
+Keep-out, upper right               (200.506, 156.14) um
 Blocked for the block               placement, and routing on M1 to M7
 Block shapes inside, M1 to M7       none (no cell, wire or supply)
 Supply straps over it, M8           46 VDD and 47 VSS, 0.16 um wide, one over
                                     every spine rail
-Supply straps over it, M9           2 VDD and 3 VSS, 2 um wide
+Supply straps over it, M9           2 VDD and 2 VSS, 2 um wide
 ==================================  ==========================================
 
 The outline comes from ``signoff run signoff/ere.toml`` and the rest from the
@@ -69,12 +69,12 @@ with the chip's own flops.
 =============  ======  =================  ========================
 Clock          Corner  Mean arrival (ps)  Port registers within
 =============  ======  =================  ========================
-``core_clk``   SS      784.7              43.6 ps (619 registers)
-``core_clk``   TT      589.1              31.2 ps
-``core_clk``   FF      480.7              27.5 ps
-``apb_clk``    SS      208.1              8.0 ps (83 registers)
-``apb_clk``    TT      156.9              6.6 ps
-``apb_clk``    FF      130.2              5.8 ps
+``core_clk``   SS      806.0              54.2 ps (619 registers)
+``core_clk``   TT      607.0              38.1 ps
+``core_clk``   FF      496.9              29.5 ps
+``apb_clk``    SS      202.6              7.6 ps (83 registers)
+``apb_clk``    TT      152.7              6.3 ps
+``apb_clk``    FF      126.6              5.7 ps
 =============  ======  =================  ========================
 
 These come from ``signoff run signoff/ere.toml`` in mode ``func``, with the
@@ -85,19 +85,19 @@ far the farthest port register lies from it.
 The top's Liberty views are written by ``write_timing_model`` with propagated
 clocks and zero source latency. The model folds the block's clock network
 into every arc, so each clock-to-output and setup time already holds the
-insertion delay. At SS, for example, ``eg_sum`` changes 885.8 ps after the
-``core_clk`` pin at the lightest load, and ``in0_valid`` has a setup time of
--202.6 ps. The views carry no clock latency attribute. Each clock pin has
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which give a range
-rather than the mean that the budgets use. Note that the range is not the
+insertion delay. At SS, for example, ``eg_sum`` changes 897.9 to 1038.9 ps
+after the ``core_clk`` pin at the lightest load, and ``in0_valid`` has a
+setup time of -329.7 ps. The views carry no clock latency attribute. Each
+clock pin has ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, which
+give a range rather than the mean that the budgets use. Note that the range is not the
 registers' own (sign-off places the top's ``core_clk`` registers between
-741.1 and 905.5 ps at SS).
+751.7 and 919.0 ps at SS).
 
 =============  ================  ================  ================
 Clock          SS (ps)           TT (ps)           FF (ps)
 =============  ================  ================  ================
-``core_clk``   293.8 to 893.7    234.2 to 692.2    199.6 to 577.8
-``apb_clk``    171.2 to 197.3    134.3 to 153.9    113.8 to 130.2
+``core_clk``   262.7 to 906.0    212.7 to 693.4    184.4 to 573.3
+``apb_clk``    167.5 to 192.9    131.3 to 150.1    111.2 to 126.9
 =============  ================  ================  ================
 
 These are the rise values of the views that ``make abstract-top`` wrote from
@@ -111,9 +111,9 @@ written the same way. The top's tree aims to clock their registers at its
 own mean arrival, and flat timing of both levels passed in the same run
 (``make check-flat``). They need nothing from the chip. From its own clock
 pin a bank's
-mean arrival is 387.6 ps at SS, 280.5 ps at TT and 221.3 ps at FF, with its
-port registers within 31.7 ps at SS (``signoff run signoff/ere_bank.toml``),
-and its views from the same run give 314.2 to 422.2 ps as the clock tree
+mean arrival is 428.0 ps at SS, 310.6 ps at TT and 245.6 ps at FF, with its
+port registers within 58.2 ps at SS (``signoff run signoff/ere_bank.toml``),
+and its views from the same run give 355.9 to 474.1 ps as the clock tree
 paths at SS.
 
 Resets
@@ -185,10 +185,10 @@ Each budget is the time that the chip may take outside the block, counted
 from the rising edge of the port's own clock. In ``shift`` chain 3, the APB
 ports and ``apb_rst_n`` belong to ``apb_clk``, and every other port to
 ``core_clk``. Minimum delays are 0 in every mode. Budgets count from the mean
-clock arrival at the block's registers, which is 784.7 ps after the
-``core_clk`` pin and 208.1 ps after the ``apb_clk`` pin at SS
-(``signoff run signoff/ere.toml``). The port registers lie within 43.6 ps
-(``core_clk``) and 8.0 ps (``apb_clk``) of it. Drivers are taken as BUFx4
+clock arrival at the block's registers, which is 806.0 ps after the
+``core_clk`` pin and 202.6 ps after the ``apb_clk`` pin at SS
+(``signoff run signoff/ere.toml``). The port registers lie within 54.2 ps
+(``core_clk``) and 7.6 ps (``apb_clk``) of it. Drivers are taken as BUFx4
 and loads as 4 fF.
 
 Power and supply
@@ -202,14 +202,14 @@ without cell delays and leaves out glitch power. The groups are those that
 ==========================  ================  ================
 Group                       ``ere``           ``ere_bank``
 ==========================  ================  ================
-``power_mw``                250.319           39.616
-``internal_power_mw``       6.488             24.326
-``switching_power_mw``      6.099             3.283
-``leakage_power_mw``        0.033             1.207
-``clock_power_mw``          3.943             2.304
-``sequential_power_mw``     2.282             1.870
-``combinational_power_mw``  6.395             3.861
-``macro_power_mw``          237.699           31.581
+``power_mw``                250.388           39.572
+``internal_power_mw``       6.734             24.300
+``switching_power_mw``      6.190             3.265
+``leakage_power_mw``        0.034             1.206
+``clock_power_mw``          4.099             2.327
+``sequential_power_mw``     2.280             1.874
+``combinational_power_mw``  6.578             3.775
+``macro_power_mw``          237.430           31.596
 ``pad_power_mw``            0.000             0.000
 ==========================  ================  ================
 
@@ -217,25 +217,25 @@ The top comes from ``signoff run signoff/ere.toml`` and the bank from
 ``signoff run signoff/ere_bank.toml``. Every figure that includes the SRAMs
 is an estimate. The clock, sequential, combinational and macro groups add up
 to the total. The internal, switching and leakage split covers only what
-Liberty gives. At the top that is the top's own cells (12.62 mW), and the
-macro group is the six banks at the 39.616 mW of the bank's own run. In a
+Liberty gives. At the top that is the top's own cells (12.96 mW), and the
+macro group is the six banks at the 39.572 mW of the bank's own run. In a
 bank the split holds the SRAMs' Liberty power but not the 1.2 mW that the
 sign-off configuration adds to each SRAM (``power.macro_mw``). It therefore
-sums to 28.816 mW.
+sums to 28.771 mW.
 
 =================================  ==============  ==============
 SRAM power in one bank (estimate)  Nine SRAMs      Each SRAM
 =================================  ==============  ==============
-Liberty, internal                  19.435 mW       2.159 mW
-Liberty, switching                 0.186 mW        0.021 mW
+Liberty, internal                  19.436 mW       2.160 mW
+Liberty, switching                 0.200 mW        0.022 mW
 Liberty, leakage                   1.160 mW        0.129 mW
 Added by ``power.macro_mw``        10.800 mW       1.200 mW
-Macro group                        31.581 mW       3.509 mW
+Macro group                        31.596 mW       3.511 mW
 =================================  ==============  ==============
 
 The table sums the nine SRAM instances of the bank's power analysis
 (``signoff run signoff/ere_bank.toml``). The block's leakage at TT is
-0.033 + 6 x 1.207 = 7.27 mW, and 6.96 mW of it is the SRAMs' Liberty
+0.034 + 6 x 1.206 = 7.27 mW, and 6.96 mW of it is the SRAMs' Liberty
 leakage.
 
 Static drop
@@ -247,15 +247,16 @@ The static drop allowance is 3% of the 0.7 V supply on each rail, shared as
 ==============  ======  ================  ================  ================================
 Level           Share   VDD               VSS               Fed at
 ==============  ======  ================  ================  ================================
-``ere_bank``    1%      0.40% (2.77 mV)   0.41% (2.9 mV)    its 63 M6 pin shapes a rail
-``ere``         2%      1.32% (9.22 mV)   1.70% (11.9 mV)   162 VDD and 135 VSS bump points
+``ere_bank``    1%      0.40% (2.78 mV)   0.41% (2.88 mV)   its 63 M6 pin shapes a rail
+``ere``         2%      1.35% (9.46 mV)   1.58% (11.1 mV)   162 VDD and 135 VSS bump points
 ==============  ======  ================  ================  ================================
 
 The rows come from ``signoff run signoff/ere_bank.toml`` and
 ``signoff run signoff/ere.toml``. The two levels together come to at most
-1.71% on VDD and 2.11% on VSS. The top's worst points lie in ``gen_bank[2]``
-for VDD and ``gen_bank[0]`` for VSS. Both analyses draw the same power as
-the power analysis (each SRAM at 3.5 mW, each bank at 39.616 mW) and are
+1.75% on VDD and 1.99% on VSS. The top's worst points lie at a clock buffer
+of ``u_core_regs`` for VDD and in ``gen_bank[0]`` for VSS. Both analyses draw
+the same power as the power analysis (each SRAM at 3.5 mW, each bank at
+39.572 mW) and are
 estimates. The supply is ideal at the feed points, and any drop above them
 in the bumps, the package or the die's grid is not included.
 
@@ -287,15 +288,15 @@ it holds an odd number of flops.
 ==================  ============  ============  ===============  ==============
 Chains              Level         Clock         Flops a chain    Polarity
 ==================  ============  ============  ===============  ==============
-0                   top           ``core_clk``  1576             non-inverting
-1                   top           ``core_clk``  1577             inverting
-2                   top           ``core_clk``  1575             inverting
+0                   top           ``core_clk``  1579             inverting
+1                   top           ``core_clk``  1580             non-inverting
+2                   top           ``core_clk``  1579             inverting
 3                   top           ``apb_clk``   91               inverting
 4 + 4b to 7 + 4b    bank b        ``core_clk``  1756             non-inverting
 ==================  ============  ============  ===============  ==============
 
 The lengths and polarities come from ``make check-scan`` on the final
-netlists of the sign-off run, which shifted every chain. The top holds 4819
+netlists of the sign-off run, which shifted every chain. The top holds 4829
 scan flops and each bank 7024, all of them in chains. The six
 reset-synchronizer flops are in no chain. A full load takes 1756 shift
 cycles.
