@@ -29,13 +29,17 @@ had changed: the top's ECO round, final database, views and GDS at ff62317,
 which carries the flow change, and every sign-off step at f1e0970, which
 only empties `signoff/pending`. The bank's layout and the top's layout up
 to detailed route are therefore those of 4c9c53a. No build of f1e0970 from
-an empty folder has been run. The release bars (`signoff run --release`) passed on this build at both levels (bank 30 checks, top 31), and `make handoff` gathered its views, so this build is **release 1.0**.
+an empty folder has been run. The release bars (`signoff run --release`)
+passed on this build at both levels (bank 30 checks, top 31), and
+`make handoff` gathered its views, so this build is **release 1.0**.
 
 The change since 4c9c53a is in the top's ECO round, which now repairs the
 APB inputs' hold to the same 48 ps as the core inputs (`flow/ere/eco.sdc`).
 The round's full reroute had taken 16 ps from `apb_pwdata[25]`, which had
 only the 12 ps margin, and sign-off had missed hold there by 2.6 ps.
-`signoff/pending` is empty.
+`signoff/pending` is empty. Still open: the top's chain and reset inputs
+and every input of the bank rest on the round's margin alone, and passed
+with it (first item of the known weaknesses).
 
 **RTL freeze** is declared at commit ec8262e. The RTL last changed at
 commit 5dbcc87, where a second `INJECT` write for another bank withdraws the
