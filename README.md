@@ -39,7 +39,7 @@ The round's full reroute had taken 16 ps from `apb_pwdata[25]`, which had
 only the 12 ps margin, and sign-off had missed hold there by 2.6 ps.
 `signoff/pending` is empty. Still open: the top's chain and reset inputs
 and every input of the bank rest on the round's margin alone, and passed
-with it (first item of the known weaknesses).
+with it (see the known weaknesses).
 
 **RTL freeze** is declared at commit ec8262e. The RTL last changed at
 commit 5dbcc87, where a second `INJECT` write for another bank withdraws the
